@@ -62,7 +62,9 @@ export PDN_TCL = $(KNOLL_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(KNOLL_FLOW)/post_pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+# at 0.60 the placer packed the logic into the middle third of the band at up to 90% of its area, missed its
+# own routability target, and global routing of the frozen netlist overflowed at the backpointer macro's ends
+export PLACE_DENSITY = 0.50
 # the SRAM inputs allow 0.595 ns of slew at the slow corner, which repair_design otherwise just misses
 export SLEW_MARGIN = 10
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(KNOLL_FLOW)/kit/padding.tcl

@@ -2,7 +2,10 @@ KNOLL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 OPENROAD ?= $(shell command -v openroad)
+# thread counts are pinned, since a stage repeats exactly only at the same count:
+# placement through global routing at PLACE_CORES, the rest at FLOW_CORES
 FLOW_CORES ?= 8
+PLACE_CORES ?= 4
 FLOW_VARIANT ?= base
 
 FLOW_BUILD = $(KNOLL_ROOT)/build/flow
@@ -15,14 +18,15 @@ FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/knoll_stx/$(FLOW_VARIANT)
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/knoll_stx/$(ECO_VARIANT)
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(KNOLL_ROOT)/flow/config.mk \
-	NUM_CORES=$(FLOW_CORES) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(OPENROAD) \
 	OPENSTA_EXE=$(shell command -v sta) \
 	YOSYS_EXE=$(shell command -v yosys) \
 	PYTHON_EXE=$(PYTHON_EXE)
+ORFS = $(ORFS_AT) NUM_CORES=$(FLOW_CORES)
+ORFS_PLACE = $(ORFS_AT) NUM_CORES=$(PLACE_CORES)
 
 .PHONY: kit synth plan floorplan place timing cts grt route finish flow-ci check-floorplan check-floorplan-bad flow-clean
 
@@ -43,10 +47,13 @@ plan: synth
 floorplan: plan
 	$(ORFS) floorplan
 
+# the clock tree starts from the repaired placement (3_6), which the stock flow leaves unread
 place: floorplan
-	$(ORFS) place
-	$(ORFS) do-3_6_place_repair_timing
-	$(ORFS) run RUN_SCRIPT=$(KNOLL_ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_7_timing
+	$(ORFS_PLACE) place
+	$(ORFS_PLACE) do-3_6_place_repair_timing
+	cmp -s $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb || \
+		cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	$(ORFS_PLACE) run RUN_SCRIPT=$(KNOLL_ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_7_timing
 
 # slack of a placed database, 3_6 unless TIMING_ODB and TIMING_SDC name others
 TIMING_LOG ?= 3_7_timing
@@ -54,10 +61,10 @@ timing:
 	$(ORFS) run RUN_SCRIPT=$(KNOLL_ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=$(TIMING_LOG)
 
 cts: place
-	$(ORFS) cts
+	$(ORFS_PLACE) cts
 
 grt: cts
-	$(ORFS) grt
+	$(ORFS_PLACE) grt
 
 route: grt
 	$(ORFS) route
@@ -67,7 +74,7 @@ finish: route
 
 # synthesis through global placement, with the constraint, macro and grid checks
 flow-ci: floorplan
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_PLACE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(KNOLL_ROOT)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check
 	$(PYTHON_EXE) $(KNOLL_ROOT)/scripts/check_floorplan.py --logs $(FLOW_LOGS) $(FLOW_RESULTS)/3_3_place_gp.odb
 
