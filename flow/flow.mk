@@ -109,8 +109,8 @@ views:
 
 # repair ECO on the finished database, timed with the sign-off's parasitics, as a variant of its own
 ECO_SPEF = $(KNOLL_ROOT)/build/signoff/knoll_stx/parasitics
-# eco_repair.tcl made the adopted layout (r07); eco_antennas.tcl adds antenna and detour repair (r09)
-ECO_SCRIPT ?= $(KNOLL_ROOT)/flow/eco_repair.tcl
+# eco_closure.tcl is the flow's ECO; eco_repair.tcl made the layout of r07, eco_antennas.tcl the trial of r09
+ECO_SCRIPT ?= $(KNOLL_ROOT)/flow/eco_closure.tcl
 .PHONY: eco
 eco:
 	mkdir -p $(ECO_RESULTS)
