@@ -106,3 +106,13 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - not run
      -
      - r10-rebuild.rst
+   * - r11 rebuild at density 0.50, clean checkout
+     - 341455f
+     - GDS; ECO stopped in its detailed route
+     - -1.357 (sign-off, before the ECO)
+     - -103.5
+     - -0.127
+     - 0
+     - 3 router markers
+     - 2,387,088
+     - r11-rebuild.rst
