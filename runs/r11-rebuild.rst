@@ -80,7 +80,7 @@ Sign-off on the flow's own routed database, before any ECO (``signoff run signof
 
 Setup and hold were met at global route, and the detailed routes lost them. The worst path ends in DP state entries 56 to 62 of bank 0, whose select net (``_49252_``) slews 2.67 ns against 2.51 ns after the router took it far around. Seven clock nets run over twice their pins' half perimeter (the worst 1,529 um for 416 um), and 132 nets break the antenna ratio, since the detailed router's antenna repair stays off. The capacitance misses are 51 outputs at the slow corner up to 382.5 fF against 300 fF. Passed as before: lock, design, bench, coverage, gatesim (20 of 20), size, structure, equiv, rtl, crossings, placement, macros, grid, power (75.6 mW on the workload), IR drop (0.13%), corners, constrained, exceptions, sdc, goals, and DRC of the kit's main rule sets (1,634 s, extra sets off, density not checked). The run placed 57,100 cells.
 
-The ECO step of ``make signoff`` (``flow/eco_closure.tcl``, 8 threads) took this database and the sign-off's parasitics. Its first round inserted 249 diodes on the 132 antenna nets, 97 buffers for 123 capacitance and 30 slew misses, resized 37 cells for setup (WNS from -1.357 ns to +0.050 ns on the sign-off's parasitics) and added 233 hold buffers, then rerouted 1,851 nets. Its detailed route went from 7,315 markers to 43 and back to 109 in 18 passes (45 minutes), and its next pass then ran on one thread for over 50 minutes without ending. The run was stopped there, so the ECO's second round, its database and the sign-off on it were not reached.
+The ECO step of ``make signoff`` (``flow/eco_closure.tcl``, 8 threads) took this database and the sign-off's parasitics. Its first round inserted 249 diodes on the 132 antenna nets, 97 buffers for 123 capacitance and 30 slew misses, resized 37 cells for setup (WNS from -1.357 ns to +0.050 ns on the sign-off's parasitics) and added 233 hold buffers, then rerouted 1,851 nets. Its detailed route went from 7,315 markers to 43 and back to 109 in 18 passes (45 minutes). The 19th pass then ran on one thread for 63 minutes before it went on, and stalled again at 95 markers. The run was stopped there after 2 hours in the ECO, so the ECO's second round, its database and the sign-off on it were not reached.
 
 So ``make signoff`` now rebuilds the layout from a clean checkout to GDS without overflow, but its ECO step does not end in the time a session has, and the rebuilt layout is not signed off. The layout that the configuration judges stays the ECO of r07 on the base of r04. The next step is a bounded ECO route (a limit on the router's iterations and a second round on the leftovers), or fewer rerouted nets in one round, since the first round's setup repair needed only 37 resized cells and most of the rerouted nets came from the hold buffers and the diodes.
 
