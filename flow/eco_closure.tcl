@@ -2,7 +2,7 @@
 # parasitics. Each later one is timed with this session's extraction of the routes so far, scaled per
 # corner as the sign-off scales its own (capacitance times 1.12 at the slow corner and 0.88 at the fast
 # one), and runs only while that extraction shows a setup, hold, slew or capacitance miss, an antenna
-# or a router marker, at most ECO_ROUNDS rounds in all.
+# (SRAM inputs counted with the metal inside the macro) or a router marker, at most ECO_ROUNDS rounds in all.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(KNOLL_FLOW)/kit/padding.tcl
@@ -84,6 +84,7 @@ proc eco_round {round slew_margin cap_margin setup_margin hold_margin nets_name}
   if {$violations > 0} {
     repair_antenna_nets 20
   }
+  diode_macro_inputs 10
   repair_all $slew_margin $cap_margin $setup_margin $hold_margin
   if {[file exists $::env(REPORTS_DIR)/6_eco_drc.rpt]} {
     report_nets $::env(REPORTS_DIR)/6_eco_drc.rpt nets
@@ -124,10 +125,11 @@ eco_round 1 15 20 0.05 0.05 nets
 for {set round 2} {$round <= $::eco_rounds} {incr round} {
   set misses [extract_routes 6_eco_round[expr {$round - 1}]]
   set antennas [check_antennas]
+  set macro_antennas [llength [macro_input_antennas 10]]
   set markers [marker_count]
   utl::info FLW 977 "After round [expr {$round - 1}]: $misses timing misses, $antennas antenna nets,\
-    $markers router markers."
-  if {$misses == 0 && $antennas == 0 && $markers == 0} {
+    $macro_antennas SRAM inputs near the antenna limit, $markers router markers."
+  if {$misses == 0 && $antennas == 0 && $macro_antennas == 0 && $markers == 0} {
     break
   }
   set nets [dict create]
@@ -135,7 +137,8 @@ for {set round 2} {$round <= $::eco_rounds} {incr round} {
 }
 
 set misses [extract_routes 6_eco_final]
-utl::info FLW 978 "Closure ECO ends with $misses timing misses, [marker_count] router markers."
+utl::info FLW 978 "Closure ECO ends with $misses timing misses, [llength [macro_input_antennas 10]] SRAM inputs\
+  near the antenna limit, [marker_count] router markers."
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

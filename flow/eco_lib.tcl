@@ -190,3 +190,118 @@ proc buffer_macro_outputs {} {
   }
   return $count
 }
+
+# antenna ratio that each SRAM input carries inside the macro: its LEF's partial metal area over its gate
+# area, as a dict by master and pin
+proc macro_internal_ratios {} {
+  set ratios [dict create]
+  foreach path $::env(ADDITIONAL_LEFS) {
+    set lef [open $path r]
+    set master ""
+    set pin ""
+    while {[gets $lef line] >= 0} {
+      if {[regexp {^MACRO (\S+)} $line -> master]} {
+        continue
+      }
+      if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+        set gate ""
+        set partial 0.0
+      } elseif {$pin eq ""} {
+        continue
+      } elseif {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+        set gate [expr {$gate eq "" ? $area : min($gate, $area)}]
+      } elseif {[regexp {ANTENNAPARTIALMETALAREA ([0-9.]+)} $line -> area]} {
+        set partial [expr {$partial + $area}]
+      } elseif {[string trim $line] eq "END $pin"} {
+        if {$gate ne ""} {
+          dict set ratios $master $pin [expr {$partial / $gate}]
+        }
+        set pin ""
+      }
+    }
+    close $lef
+    if {$master eq "" || $pin ne ""} {
+      utl::error FLW 984 "Macro LEF $path has no macro or ends inside a pin."
+    }
+  }
+  return $ratios
+}
+
+# SRAM inputs whose nets break the cumulative antenna ratio once the metal inside the macro is counted.
+# check_antennas leaves that metal out, and on the layout of run r12 the kit's rule deck, with a driver
+# counted only from the layer where it joins, found slot 0's A_ADDR[6] at 235 against 200, where
+# check_antennas read 180.6. Returns the input pins whose ratio, with the inner metal, comes within
+# margin percent of the limit on a layer where no diffusion protects the gate yet; pins whose own routes
+# add less than one to the ratio are left to the macro.
+proc macro_input_antennas {margin} {
+  set ratios [macro_internal_ratios]
+  set path $::env(RESULTS_DIR)/6_eco_macro_antennas.rpt
+  check_antennas -verbose -report_file $path
+  set report [open $path r]
+  set found {}
+  set pin ""
+  set cumulative ""
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+) \((\S+)\)} $line -> inst_name pin_name master]} {
+      set pin [expr {[dict exists $ratios $master $pin_name] ? [list $inst_name $pin_name $master] : ""}]
+      set layer ""
+      set cumulative ""
+    } elseif {$pin eq ""} {
+      continue
+    } elseif {[regexp {^\s*Layer: (\S+)} $line -> layer]} {
+      set cumulative ""
+    } elseif {[string match *Metal* $layer] && [regexp {^\s*Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+      set cumulative $value
+    } elseif {$cumulative ne "" && [regexp {^\s*Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
+      lassign $pin inst_name pin_name master
+      set total [expr {$cumulative + [dict get $ratios $master $pin_name]}]
+      if {$cumulative >= 1.0 && $total > $limit * (1.0 - $margin / 100.0) && "$inst_name/$pin_name" ni $found} {
+        utl::info FLW 985 "$inst_name/$pin_name: cumulative ratio [format %.1f $total] on $layer with the\
+          macro's own metal, against $limit."
+        lappend found "$inst_name/$pin_name"
+      }
+      set cumulative ""
+    }
+  }
+  close $report
+  file delete $path
+  if {$pin ne "" && $cumulative ne ""} {
+    utl::error FLW 986 "Antenna report $path ends inside a pin's entry."
+  }
+  return $found
+}
+
+# a diode on each such input's net at the macro's edge under the pin, legalized while every other cell
+# stays where it is; returns how many were placed
+proc diode_macro_inputs {margin} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set before [placement_now]
+  set count 0
+  foreach name [macro_input_antennas $margin] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 987 "Macro pin $name is not in the database."
+    }
+    set box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set y [expr {[$box yMin] == [$macro_box yMin] ? [$macro_box yMin] - [$master getHeight] : [$macro_box yMax]}]
+    set index 0
+    while {[$block findInst macrodiode_$index] ne "NULL"} {
+      incr index
+    }
+    set diode [odb::dbInst_create $block $master macrodiode_$index]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    utl::info FLW 988 "Diode macrodiode_$index on [[$iterm getNet] getName] at $name."
+    incr count
+  }
+  if {$count > 0} {
+    set locked [lock_placed $before]
+    detailed_placement
+    unlock $locked
+    check_placement -verbose
+  }
+  return $count
+}

@@ -6,7 +6,9 @@ CHECK_ECO = $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/knoll_stx/$(or $(ECO_VA
 CHECK_ODB ?= $(firstword $(wildcard $(CHECK_ECO)/6_final.odb $(CHECK_RESULTS)/6_final.odb $(CHECK_RESULTS)/5_route.odb) \
 	$(CHECK_RESULTS)/4_cts.odb)
 CHECK_SPEF ?=
+CHECK_GDS ?= $(firstword $(wildcard $(CHECK_ECO)/6_final.gds $(CHECK_RESULTS)/6_final.gds) $(CHECK_ECO)/6_final.gds)
 CHECK_PYTHON ?= python3
+CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_OPENROAD ?= openroad
 CHECK_JOBS ?= 4
 CHECK_CORNERS = slow typical fast
@@ -21,10 +23,10 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL: the bad input p
 	echo "bad input refused as expected"
 
 .PHONY: own-checks check-reset-x check-reset-x-bad check-rules check-rules-bad check-clock-tree \
-	check-clock-tree-bad count-cells count-cells-bad check-scan check-scan-bad
+	check-clock-tree-bad count-cells count-cells-bad check-scan check-scan-bad check-antennas check-antennas-bad
 
 own-checks: count-cells count-cells-bad check-reset-x check-reset-x-bad check-rules check-rules-bad \
-	check-clock-tree check-clock-tree-bad check-scan check-scan-bad
+	check-clock-tree check-clock-tree-bad check-scan check-scan-bad check-antennas check-antennas-bad
 
 # four-state reset of the rtl
 check-reset-x:
@@ -108,3 +110,17 @@ check-scan-bad:
 	grep -q "SCD(1'b0)" $(CHECKS)/scan_bad/cut.v
 	@$(call expect_failure,$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift_sim.py \
 		--netlist $(CHECKS)/scan_bad/cut.v --out $(CHECKS)/scan_bad,$(CHECKS)/scan_bad.log,"FAIL: chain 3")
+
+# antenna rules on the GDS, protection counted layer by layer (about half an hour on one thread)
+check-antennas:
+	$(CHECK_KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/check_antennas.py $(CHECK_GDS) --top knoll_stx \
+		--out $(CHECKS)/antennas
+
+# one gate under a Metal2 plate with no diffusion on its net
+check-antennas-bad:
+	rm -rf $(CHECKS)/antennas_bad
+	$(CHECK_KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/check_antennas.py $(CHECKS)/antennas_bad/bad.gds \
+		--top antenna_bad --out $(CHECKS)/antennas_bad --make-bad
+	@$(call expect_failure,$(CHECK_KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/check_antennas.py \
+		$(CHECKS)/antennas_bad/bad.gds --top antenna_bad --out $(CHECKS)/antennas_bad,\
+		$(CHECKS)/antennas_bad.log,"FAIL: Ant.b_Metal2")
