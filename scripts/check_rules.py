@@ -17,6 +17,8 @@ LOWER_LAYERS = ("Metal1", "Metal2", "Metal3")
 # grown by this margin, which covers the router's access patches
 PIN_STACK_MARGIN = 1.0
 ITEMS = ("a", "b", "c", "d")
+# bands of a trunk shape's distance from its nearest pin, in um, for the item c summary
+EXCURSION_BANDS = ((PIN_STACK_MARGIN, 5.0), (5.0, 10.0), (10.0, 50.0), (50.0, float("inf")))
 
 
 def is_fill(master):
@@ -258,6 +260,7 @@ def inspect(odb_path, kit, report, bad):
     trunk_nets = 0
     trunk_routed = 0
     low_shapes = []
+    excursions = []
     largest_excursion = 0.0
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
@@ -281,6 +284,8 @@ def inspect(odb_path, kit, report, bad):
         if not shapes:
             continue
         trunk_routed += 1
+        gating = any(re.match(r"sg13g2_s?lgcp", iterm.getInst().getMaster().getName())
+                     and iterm.getMTerm().getName() == "CLK" for iterm in net.getITerms())
         margin = round(PIN_STACK_MARGIN * dbu)
         pins = [iterm.getBBox() for iterm in net.getITerms()]
         pins += [box for bterm in net.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()]
@@ -297,6 +302,7 @@ def inspect(odb_path, kit, report, bad):
                             for pin in pins) if pins else float("inf")
             largest_excursion = max(largest_excursion, excursion / dbu)
             if excursion > margin:
+                excursions.append((net.getName(), gating, excursion / dbu))
                 low_shapes.append(f"{net.getName()}: {kind} on {layer} at ({x_low / dbu:.2f}, {y_low / dbu:.2f}) "
                                   f"{excursion / dbu:.2f} um from its nearest pin")
 
@@ -331,7 +337,8 @@ def inspect(odb_path, kit, report, bad):
                    "obstructed": obstructed, "shapes": counted, "violations": reserved}
     result["c"] = {"clock_nets": len(clock_nets), "trunk_nets": trunk_nets, "trunk_routed": trunk_routed,
                    "lower_shapes": trunk_shapes, "largest_excursion": largest_excursion,
-                   "other_loads": sum(entry["other"] for entry in clock_nets.values()), "violations": low_shapes}
+                   "other_loads": sum(entry["other"] for entry in clock_nets.values()), "violations": low_shapes,
+                   "excursions": excursions}
     result["d"] = {"violations": top_metal2}
     result["nets"] = {"signal": signal_nets, "routed": routed_nets}
     Path(report).write_text(json.dumps(result))
@@ -395,6 +402,16 @@ def main():
           f"({c['other_loads']} loads outside the tree), {c['trunk_routed']} routed, {c['lower_shapes']} shapes "
           f"below Metal4 (largest {c['largest_excursion']:.2f} um off a pin), {len(c['violations'])} beyond "
           f"a pin's via stack")
+    if c["violations"]:
+        spread = [sum(1 for _, _, far in c["excursions"] if low < far <= high)
+                  for low, high in EXCURSION_BANDS]
+        bands = ", ".join(f"{count} at {low:g} to {high:g} um" if high != float("inf") else f"{count} beyond {low:g} um"
+                          for count, (low, high) in zip(spread, EXCURSION_BANDS))
+        gating = [(name, far) for name, gate, far in c["excursions"] if gate]
+        print(f"item c: of the shapes beyond a pin's via stack, {bands} off the nearest pin; {len(gating)} on "
+              f"{len({name for name, _ in gating})} nets that drive clock-gate clock pins, "
+              f"{len(c['excursions']) - len(gating)} on "
+              f"{len({name for name, gate, _ in c['excursions'] if not gate})} other nets")
     if c["trunk_routed"] == 0:
         print("item c: no clock net above the leaf level has wires yet, so the item is open until routing")
     print(f"item d: {len(d['violations'])} shapes on TopMetal2")
