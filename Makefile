@@ -38,7 +38,7 @@ signoff: finish
 	$(MAKE) --no-print-directory eco
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/knoll_stx || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
