@@ -126,3 +126,13 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 0
      - 2,386,880 (sign-off)
      - r12-rebuild-eco.rst
+   * - r13 clean rebuild by ``make signoff``, diodes at SRAM inputs
+     - 00b9846
+     - whole sign-off of the ECO's layout: every check passes but mutants
+     - +0.051 (-0.14 before the ECO)
+     - 0.0
+     - +0.045
+     - 0
+     - 0
+     - 2,386,874 (sign-off)
+     - r13-clean-rebuild.rst
