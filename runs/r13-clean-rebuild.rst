@@ -22,7 +22,7 @@ Two questions were open after r12. Its base and ECO had run stage by stage in a 
      - 200.8
      - below the limit
 
-The difference is the SRAM's own metal between its pin and its gates. The macro's LEF gives it for each input as ``ANTENNAPARTIALMETALAREA`` over ``ANTENNAGATEAREA`` (54.5 on Metal2 for ``A_ADDR[6]``), and ``check_antennas`` and the sign-off's antenna check do not add it to the routed metal. The GDS deck sees the macro's metal, so it counts it.
+The difference is the SRAM's own metal between its pin and its gates. The macro's LEF gives it for each input as ``ANTENNAPARTIALMETALAREA`` over ``ANTENNAGATEAREA`` (54.5 on Metal2 for ``A_ADDR[6]``). ``check_antennas`` does not add it to the routed metal, and the sign-off's antenna check passed both inputs. The GDS deck sees the macro's metal, so it counts it.
 
 Fix
 ---

@@ -32,7 +32,7 @@ What is closed on the layout of r13: setup and hold in both modes at every corne
 
 What is open, each with its figure in `signoff/pending`: the mutant bar (25 of 30, the survivors changing no port in any cycle of any stimulus tried) and the clock-trunk layers of the product-rule report. The project's own checks ran on the layout of r13, and all pass but the clock-trunk item of the product-rule report. The hand-off views were made from it. The cell count is 85% over the specification's estimate of 31,000, with the lane count already at its smallest supported value, 8; that estimate is not a sign-off limit, and the design is inside the configuration's 62,000.
 
-The sign-off's antenna check, like OpenROAD's `check_antennas`, leaves out the metal inside an SRAM between its pin and its gates, which the macro's LEF gives as a partial metal area. The kit's antenna deck on the GDS counts it, and on the layout of r12 it found two SRAM inputs over the ratio that the sign-off passed. The closure ECO adds that metal when it chooses diodes, and `make check-antennas` runs the deck with each layer's protection counted on its own and fails on any marker, so it stands in for this part of the antenna check.
+The sign-off's antenna check passed the layout of r12, on which the kit's antenna deck found two SRAM inputs of ring slot 0 over the ratio. The deck counts the SRAM's own metal between its pin and its gates, which the macro's LEF gives as a partial metal area, and OpenROAD's `check_antennas` leaves it out as well. The closure ECO now adds that metal when it chooses diodes, and `make check-antennas` runs the deck on the GDS with each layer's protection counted on its own and fails on any marker. It stands in for this part of the antenna check, and on the layout of r13 it finds no marker.
 
 The configuration runs the kit's main DRC rule sets and leaves out its extra ones (`[decks] extra_rules = false`), as a release of a block over 10,000 cells does. Density rules are not checked: the block carries no metal fill, and the configuration does not turn them on.
 
