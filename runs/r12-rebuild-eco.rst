@@ -74,7 +74,7 @@ The three failures are pending rows with nothing under them, and they are remove
     fast     insertion 1.415 to 1.721 ns, skew 0.307 ns
     cfg_clk  76 sinks, skew 0.022 to 0.027 ns
 
-Not run on this layout: the hand-off views. The base and the ECO ran stage by stage in a clone with the committed settings, not as one ``make signoff``; in round 2 the ECO named its SRAM output buffer ``capbuf_0`` again, a name that round 1 had already given, and the database took it without an error.
+Not run on this layout: the hand-off views. The base and the ECO ran stage by stage in a clone with the committed settings, not as one ``make signoff``; in round 2 the ECO asked for the SRAM output buffer name ``capbuf_0`` again, which round 1 had already asked for. ``insert_buffer`` appends a number of its own to each name, so the two instances differ (``capbuf_031390`` and ``capbuf_031514`` in the same ECO of r13).
 
 Whole sign-off on the layout of ECO 2
 -------------------------------------

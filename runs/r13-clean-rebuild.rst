@@ -48,7 +48,7 @@ The ECO's rounds::
     [INFO FLW-0977] After round 3: 0 timing misses, 0 antenna nets, 0 SRAM inputs near the antenna limit, 4 router markers.
     [INFO FLW-0978] Closure ECO ends with 0 timing misses, 0 SRAM inputs near the antenna limit, 4 router markers.
 
-Round 1 also placed 268 diodes on 118 nets, one buffer behind a delay cell at a traceback address pin, nine SRAM output buffers, 31 buffers for slew and capacitance and 115 hold buffers, and round 2 one more SRAM output buffer. The input of slot 4 flagged after round 1 was cleared by the 17 diodes of round 2. The four router markers are Metal4 shorts of ``net24577`` against supply pins inside slot 6's outline at its north edge (y 221.14 to 221.58 um, x 2,649.1 and 2,789.7 um). They stayed through every round, so the ECO used all four. That net's wires in the written database have no shape there, and the sign-off's router check, run afresh on the same database, finds no marker. The markers were not traced further.
+Round 1 also placed 268 diodes on 118 nets, one buffer behind a delay cell at a traceback address pin, nine SRAM output buffers, 31 buffers for slew and capacitance and 115 hold buffers, and round 2 one more SRAM output buffer (``capbuf_031514``, where round 1 had made ``capbuf_031390``: ``insert_buffer`` numbers each name, so a name asked for again does not repeat). The input of slot 4 flagged after round 1 was cleared by the 17 diodes of round 2. The four router markers are Metal4 shorts of ``net24577`` against supply pins inside slot 6's outline at its north edge (y 221.14 to 221.58 um, x 2,649.1 and 2,789.7 um). They stayed through every round, so the ECO used all four. That net's wires in the written database have no shape there, and the sign-off's router check, run afresh on the same database, finds no marker. The markers were not traced further.
 
 Whole sign-off
 --------------
