@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(KNOLL_FLOW)/kit/padding.tcl
 source $::env(KNOLL_FLOW)/eco_lib.tcl
+source $::env(KNOLL_FLOW)/clock_routes.tcl
 set block [ord::get_db_block]
 file delete -force $::env(REPORTS_DIR)/6_eco_drc.rpt
 set ::eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
@@ -38,6 +39,11 @@ proc extract_routes {name} {
   report_tns
   report_check_types -max_slew -max_capacitance -violators
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set worst [worst_capacitance_pin]
+  if {[llength $worst] > 0 && [lindex $worst 3] < 0} {
+    utl::info FLW 993 "Worst capacitance: [lindex $worst 0], [lindex $worst 2] pF against [lindex $worst 1]."
+    incr misses
+  }
   if {[sta::worst_slack -max] < 0} {
     incr misses
   }
@@ -59,7 +65,7 @@ proc repair_all {slew_margin cap_margin setup_margin hold_margin} {
   global_route -start_incremental
   buffer_delay_cell_loads
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  buffer_macro_outputs
+  buffer_macro_outputs 3
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   set locked [lock_placed $before]
@@ -72,8 +78,18 @@ proc repair_all {slew_margin cap_margin setup_margin hold_margin} {
 # 16 passes, rose to 109 in the 17th, where it rips up whole regions again, and then ran one worker for
 # an hour. The nets of the markers it leaves are routed again in the next round.
 set ::eco_route_passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 16}]
-proc eco_route {} {
+# The clock nets above the leaf level that the round leaves alone are held as special wiring meanwhile
+# (flow/clock_routes.tcl), since the router otherwise moves them with their neighbours.
+proc eco_route {nets} {
+  set hold {}
+  foreach net [tree_nets] {
+    if {![dict exists $nets [$net getName]]} {
+      lappend hold $net
+    }
+  }
+  set held [hold_routes $hold]
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::eco_route_passes -verbose 1
+  release_routes $held
 }
 
 # antennas, repairs, then one detailed route for the changed nets and those of the last markers
@@ -82,9 +98,9 @@ proc eco_round {round slew_margin cap_margin setup_margin hold_margin nets_name}
   set before [placement_now]
   set violations [check_antennas]
   utl::info FLW 975 "Round $round: $violations nets over the antenna ratio limit."
-  if {$violations > 0} {
-    repair_antenna_nets 20
-  }
+  # repaired with a margin even when none is over: the kit's layered rule deck found a repair buffer's input
+  # at 200.4 against 200 on run r14, where check_antennas found none
+  repair_antenna_nets 20
   diode_macro_inputs 10
   repair_all $slew_margin $cap_margin $setup_margin $hold_margin
   if {[file exists $::env(REPORTS_DIR)/6_eco_drc.rpt]} {
@@ -95,7 +111,7 @@ proc eco_round {round slew_margin cap_margin setup_margin hold_margin nets_name}
   destroy_wires $nets
   global_route -end_incremental
   if {[dict size $nets] > 0} {
-    eco_route
+    eco_route $nets
   }
 }
 

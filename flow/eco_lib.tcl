@@ -149,35 +149,50 @@ proc buffer_delay_cell_loads {} {
   return $count
 }
 
-# an SRAM output that repair_design leaves over its capacitance limit: slot 0's A_DOUT[21] drove 65.27 fF
-# against 64 fF after every round of the ECO of run r12. Its loads get a buffer at the pin; returns how
-# many outputs were buffered.
-proc buffer_macro_outputs {} {
+# the pin of worst capacitance slack over both loaded corners, as {pin limit capacitance slack} in pF, or
+# an empty list. The violator listing (report_check_types -violators, sta::max_capacitance_violation_count)
+# left out slot 0's A_DOUT[7] at 64.51 fF against 64 at the slow corner of run r14, which the plain
+# report gives as the worst pin.
+proc worst_capacitance_pin {} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types -max_capacitance -digits 5
   set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+/\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin limit cap slack]} {
+      return [list $pin $limit $cap $slack]
+    }
+  }
+  if {[regexp {\S} $text]} {
+    utl::error FLW 992 "Capacitance report not understood: $text"
+  }
+  return {}
+}
+
+# An SRAM output that repair_design leaves over its capacitance limit, or within margin percent of it: slot
+# 0's A_DOUT[21] drove 65.27 fF against 64 fF after every round of the ECO of run r12, and slot 0's
+# A_DOUT[7] 64.51 fF on run r14. While the worst pin is such an output, its loads get a buffer at the pin;
+# returns how many outputs were buffered.
+proc buffer_macro_outputs {margin} {
   set count 0
   set done {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-      continue
-    }
-    if {$pin_name in $done} {
-      continue
+  while {[llength [set worst [worst_capacitance_pin]]] > 0} {
+    lassign $worst pin_name limit cap slack
+    if {$slack > $limit * $margin / 100.0 || $pin_name in $done} {
+      break
     }
     lappend done $pin_name
     set pins [get_pins -quiet $pin_name]
     if {[llength $pins] != 1} {
       utl::warn FLW 982 "Capacitance violator $pin_name is not one pin, and is left as it is."
-      continue
+      break
     }
     if {[get_property $pins direction] ne "output"
         || ![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pins] ref_name]]} {
-      continue
+      break
     }
     set loads [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == input"]
     if {[llength $loads] == 0} {
-      continue
+      break
     }
     set box [[sta::sta_to_db_pin $pins] getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -185,7 +200,8 @@ proc buffer_macro_outputs {} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $x $y] \
       -buffer_name capbuf_$count -net_name capnet_$count
-    utl::info FLW 983 "Buffer capbuf_$count at [format {%.1f %.1f} $x $y] takes the [llength $loads] loads of $pin_name."
+    utl::info FLW 983 "Buffer capbuf_$count at [format {%.1f %.1f} $x $y] takes the [llength $loads] loads of\
+      $pin_name ([format %.2f [expr {$cap * 1000}]] fF against [format %.2f [expr {$limit * 1000}]])."
     incr count
   }
   return $count

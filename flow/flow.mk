@@ -3,10 +3,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 OPENROAD ?= $(shell command -v openroad)
 # thread counts are pinned, since a stage repeats exactly only at the same count:
-# placement through global routing at PLACE_CORES, detailed routing and finishing at FLOW_CORES, the
-# closure ECO at ECO_CORES
+# synthesis and finishing at FLOW_CORES, placement through global routing at PLACE_CORES, detailed routing
+# at ROUTE_CORES, the closure ECO at ECO_CORES
 FLOW_CORES ?= 4
 PLACE_CORES ?= 4
+ROUTE_CORES ?= 8
 ECO_CORES ?= 8
 FLOW_VARIANT ?= base
 
@@ -30,6 +31,7 @@ ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS = $(ORFS_AT) NUM_CORES=$(FLOW_CORES)
 ORFS_PLACE = $(ORFS_AT) NUM_CORES=$(PLACE_CORES)
 ORFS_ECO = $(ORFS_AT) NUM_CORES=$(ECO_CORES)
+ORFS_ROUTE = $(ORFS_AT) NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: kit synth plan floorplan place timing cts grt route finish flow-ci check-floorplan check-floorplan-bad flow-clean
 
@@ -71,7 +73,7 @@ grt: cts
 	$(ORFS_PLACE) grt
 
 route: grt
-	$(ORFS) route
+	$(ORFS_ROUTE) route
 
 finish: route
 	$(ORFS) finish

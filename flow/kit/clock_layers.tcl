@@ -8,28 +8,12 @@ utl::info FLW 903 "Clock trunk layers Metal4 to Metal5."
 # gets the signal range, and its overflow passes also put long trunk nets on Metal3 and TopMetal1; every
 # net above the leaf level is therefore routed again on its own, with the signal range narrowed to the
 # clock's, which binds, and the other nets keep their routes
+source $::env(KNOLL_FLOW)/clock_routes.tcl
+
 proc route_trunks_high {} {
   set trunks {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set loads 0
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ![regexp {^sg13g2_(buf|inv|clkbuf|clkinv|s?lgcp)} [$master getName]]} {
-        incr sinks
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 && $sinks == 0} {
-      lappend trunks [$net getName]
-    }
+  foreach net [tree_nets] {
+    lappend trunks [$net getName]
   }
   set_nets_to_route $trunks
   set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5

@@ -1,0 +1,317 @@
+# procedures for the clock nets above the leaf level (sourced by flow/kit/clock_layers.tcl, flow/post_cts.tcl,
+# flow/pre_detail_route.tcl, flow/post_detail_route.tcl and flow/eco_closure.tcl)
+#
+# The product rule keeps these nets on Metal4 and Metal5 beyond each pin's via stack. Their global guides
+# are there (route_trunks_high), but on run r14 the detailed router left 2,992 shapes of them on Metal2 and
+# Metal3: pin access under the Metal4 supply straps (1,196 of 3,239 tree cells had a pin there), hops under
+# the straps and jogs between stacked vias, made while it shared the lower layers with every other net.
+# Routed alone from Metal4 up after the tree cells were moved off the straps, the same nets left no
+# Metal2 or Metal3 wire. The flow therefore places the tree cells clear of the straps, routes these nets
+# first and alone, and holds their wires as special wiring while the other nets are routed.
+
+# clock nets whose loads are all tree cells (buffers, inverters, clock gates), with no register or macro
+proc tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^sg13g2_(buf|inv|clkbuf|clkinv|s?lgcp)} [$master getName]]} {
+        incr sinks
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 && $sinks == 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Metal4 supply straps of the grid, as {xMin xMax yMin yMax} in database units
+proc metal4_straps {} {
+  set straps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal4" || [$box getDY] < 5 * [$box getDX]} {
+          continue
+        }
+        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  return $straps
+}
+
+# whether a signal pin of inst lies under a strap or within margin (database units) of one in x
+proc pin_near_strap {inst straps margin} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach strap $straps {
+      lassign $strap x0 x1 y0 y1
+      if {[$pin xMin] < $x1 + $margin && [$pin xMax] > $x0 - $margin && [$pin yMin] < $y1 && [$pin yMax] > $y0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Each cell of a tree net with a signal pin within margin_um of a Metal4 strap (the trunk's FIRM buffers too)
+# is moved by whole sites, in its own row or up to two rows away and at most 40 sites along, to the
+# nearest spot inside a row where no signal pin is near a strap and no other tree or fixed cell lies, and
+# made FIRM so that later legalisation leaves it there. The other cells are then legalised around the tree
+# cells. A cell that finds no spot stays and is counted. Returns the number of tree cells still near a strap.
+proc tree_cells_off_straps {margin_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($margin_um * $dbu)}]
+  set straps [metal4_straps]
+  if {[llength $straps] == 0} {
+    utl::error FLW 910 "No Metal4 supply strap found."
+  }
+  set first_row [lindex [$block getRows] 0]
+  set site [[$first_row getSite] getWidth]
+  set row_height [[$first_row getSite] getHeight]
+  # row spans and orientation by origin y, since the rows stop at the macros
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set cells [dict create]
+  foreach net [tree_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED FIRM}} {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+    }
+  }
+  # boxes that a moved cell must not overlap, by row: every tree cell, and every cell that legalisation
+  # does not move
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [dict exists $cells [$inst getName]]} {
+      set box [$inst getBBox]
+      dict set taken [$box yMin] [$inst getName] [list [$box xMin] [$box xMax]]
+    }
+  }
+  # candidate offsets, nearest first
+  set offsets {}
+  foreach rows_away {0 1 -1 2 -2} {
+    for {set step 0} {$step <= 40} {incr step} {
+      foreach sign {1 -1} {
+        if {$step == 0 && ($rows_away == 0 || $sign < 0)} {
+          continue
+        }
+        lappend offsets [list [expr {$step + 12 * abs($rows_away)}] [expr {$sign * $step}] $rows_away]
+      }
+    }
+  }
+  set offsets [lsort -integer -index 0 $offsets]
+  set moved 0
+  set stuck 0
+  dict for {name inst} $cells {
+    if {![pin_near_strap $inst $straps $margin]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set old_y [[$inst getBBox] yMin]
+    $inst setPlacementStatus PLACED
+    set width [[$inst getMaster] getWidth]
+    set done 0
+    foreach offset $offsets {
+      lassign $offset - steps rows_away
+      set nx [expr {$x + $steps * $site}]
+      set ny [expr {$y + $rows_away * $row_height}]
+      if {![dict exists $rows $ny]} {
+        continue
+      }
+      set row_orient ""
+      foreach span [dict get $rows $ny] {
+        if {$nx >= [lindex $span 0] && $nx + $width <= [lindex $span 1]} {
+          set row_orient [lindex $span 2]
+        }
+      }
+      if {$row_orient eq ""} {
+        continue
+      }
+      set clear 1
+      if {[dict exists $taken $ny]} {
+        dict for {other span} [dict get $taken $ny] {
+          if {$other ne $name && $nx < [lindex $span 1] && $nx + $width > [lindex $span 0]} {
+            set clear 0
+            break
+          }
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      $inst setOrient $row_orient
+      $inst setLocation $nx $ny
+      if {![pin_near_strap $inst $straps $margin]} {
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      $inst setPlacementStatus FIRM
+      dict unset taken $old_y $name
+      set box [$inst getBBox]
+      dict set taken [$box yMin] $name [list [$box xMin] [$box xMax]]
+      incr moved
+    } else {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus $status
+      incr stuck
+    }
+  }
+  # every tree cell stays where it is while the other cells are legalised around the moved ones
+  set kept {}
+  dict for {name inst} $cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  set near 0
+  dict for {name inst} $cells {
+    incr near [pin_near_strap $inst $straps $margin]
+  }
+  utl::info FLW 911 "Tree cells off the Metal4 straps: $moved of [dict size $cells] moved,\
+    $stuck found no spot, $near still within $margin_um um of a strap."
+  return $near
+}
+
+# guides of the nets not in keep, as a dict by net name, and the nets stripped of them
+proc take_guides {keep} {
+  set names [dict create]
+  foreach net $keep {
+    dict set names [$net getName] 1
+  }
+  set saved [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $names [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    if {[llength $guides] > 0} {
+      dict set saved [$net getName] $guides
+      $net clearGuides
+    }
+  }
+  return $saved
+}
+
+proc give_guides {saved} {
+  set block [ord::get_db_block]
+  dict for {name guides} $saved {
+    set net [$block findNet $name]
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+  }
+}
+
+# net names in a detailed router report, unescaped
+proc report_net_names {path} {
+  set names [dict create]
+  if {![file exists $path]} {
+    return $names
+  }
+  set report [open $path r]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set names [string map {\\ {}} $name] 1
+    }
+  }
+  close $report
+  return $names
+}
+
+# A held net keeps its routing as special wiring, which the detailed router reads as fixed shapes and
+# leaves alone; its own wire stays in the database and is what it has again once released. Returns the
+# nets held.
+proc hold_routes {nets} {
+  set held {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+        } else {
+          set dx [expr {[$shape xMax] - [$shape xMin]}]
+          set dy [expr {[$shape yMax] - [$shape yMin]}]
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+            STRIPE [expr {$dx >= $dy ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+        }
+      }
+    }
+    $net setSpecial
+    lappend held $net
+  }
+  return $held
+}
+
+# the held nets get their own wires back; fails if the router took one
+proc release_routes {held} {
+  foreach net $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 912 "Held clock net [$net getName] lost its wire."
+    }
+  }
+}
