@@ -73,7 +73,7 @@ proc pin_near_strap {inst straps margin} {
 }
 
 # Each cell of a tree net with a signal pin within margin_um of a Metal4 strap (the trunk's FIRM buffers too)
-# is moved by whole sites, in its own row or up to two rows away and at most 40 sites along, to the
+# is moved by whole sites, in its own row or up to four rows away and at most 60 sites along, to the
 # nearest spot inside a row where no signal pin is near a strap and no other tree or fixed cell lies, and
 # made FIRM so that later legalisation leaves it there. The other cells are then legalised around the tree
 # cells. A cell that finds no spot stays and is counted. Returns the number of tree cells still near a strap.
@@ -118,8 +118,8 @@ proc tree_cells_off_straps {margin_um} {
   }
   # candidate offsets, nearest first
   set offsets {}
-  foreach rows_away {0 1 -1 2 -2} {
-    for {set step 0} {$step <= 40} {incr step} {
+  foreach rows_away {0 1 -1 2 -2 3 -3 4 -4} {
+    for {set step 0} {$step <= 60} {incr step} {
       foreach sign {1 -1} {
         if {$step == 0 && ($rows_away == 0 || $sign < 0)} {
           continue
@@ -187,6 +187,8 @@ proc tree_cells_off_straps {margin_um} {
       $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus $status
+      utl::warn FLW 915 "Tree cell $name at [format {%.2f %.2f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]\
+        found no spot clear of the straps."
       incr stuck
     }
   }
@@ -211,17 +213,10 @@ proc tree_cells_off_straps {margin_um} {
   return $near
 }
 
-# guides of the nets not in keep, as a dict by net name, and the nets stripped of them
-proc take_guides {keep} {
-  set names [dict create]
-  foreach net $keep {
-    dict set names [$net getName] 1
-  }
+# guides of the given nets, as a dict by net name, and the nets stripped of them
+proc take_guides {nets} {
   set saved [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[dict exists $names [$net getName]] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
+  foreach net $nets {
     set guides {}
     foreach guide [$net getGuides] {
       lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
@@ -232,6 +227,21 @@ proc take_guides {keep} {
     }
   }
   return $saved
+}
+
+# the nets of the block that are not in nets and carry no supply
+proc other_nets {nets} {
+  set names [dict create]
+  foreach net $nets {
+    dict set names [$net getName] 1
+  }
+  set others {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $names [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+      lappend others $net
+    }
+  }
+  return $others
 }
 
 proc give_guides {saved} {
@@ -265,8 +275,9 @@ proc report_net_names {path} {
 }
 
 # A held net keeps its routing as special wiring, which the detailed router reads as fixed shapes and
-# leaves alone; its own wire stays in the database and is what it has again once released. Returns the
-# nets held.
+# leaves alone; its own wire stays in the database and is what it has again once released. Its guides are
+# kept aside meanwhile, since the global router's reading of the database's guides crashed on a special
+# net that had them (mergeSegments, signal 11). Returns the held nets and their guides.
 proc hold_routes {nets} {
   set held {}
   foreach net $nets {
@@ -300,11 +311,12 @@ proc hold_routes {nets} {
     $net setSpecial
     lappend held $net
   }
-  return $held
+  return [list $held [take_guides $held]]
 }
 
-# the held nets get their own wires back; fails if the router took one
-proc release_routes {held} {
+# the held nets get their own wires and guides back; fails if the router took a wire
+proc release_routes {hold} {
+  lassign $hold held guides
   foreach net $held {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
@@ -314,4 +326,5 @@ proc release_routes {held} {
       utl::error FLW 912 "Held clock net [$net getName] lost its wire."
     }
   }
+  give_guides $guides
 }
