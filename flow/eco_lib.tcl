@@ -86,10 +86,16 @@ proc report_nets {path nets_name} {
   close $report
 }
 
-# clock nets listed by flow/detoured_clocks.py; returns how many
+# clock nets listed by flow/detoured_clocks.py, but for the nets above the leaf level, whose routes the
+# flow made on Metal4 and Metal5 alone and which a route with the full range would take down to Metal2 and
+# Metal3 again; returns how many
 proc detoured_nets {path nets_name} {
   upvar 1 $nets_name nets
   set block [ord::get_db_block]
+  set tree [dict create]
+  foreach net [tree_nets] {
+    dict set tree [$net getName] 1
+  }
   set listed [open $path r]
   set count 0
   while {[gets $listed line] >= 0} {
@@ -97,6 +103,11 @@ proc detoured_nets {path nets_name} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       utl::error FLW 972 "Detoured clock net $name is not in the database."
+    }
+    if {[dict exists $tree $name]} {
+      utl::info FLW 994 "Clock net $name above the leaf level keeps its route: $length um of wire against a half\
+        perimeter of $half_perimeter um."
+      continue
     }
     utl::info FLW 973 "Detoured clock net $name: $length um of wire against a half perimeter of $half_perimeter um."
     dict set nets $name $net
