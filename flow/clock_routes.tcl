@@ -1,5 +1,5 @@
 # procedures for the clock nets above the leaf level (sourced by flow/kit/clock_layers.tcl, flow/post_cts.tcl,
-# flow/pre_detail_route.tcl, flow/post_detail_route.tcl and flow/eco_closure.tcl)
+# flow/route_tree_first.tcl, flow/post_detail_route.tcl and flow/eco_closure.tcl)
 #
 # The product rule keeps these nets on Metal4 and Metal5 beyond each pin's via stack. Their global guides
 # are there (route_trunks_high), but on run r14 the detailed router left 2,992 shapes of them on Metal2 and
@@ -253,6 +253,36 @@ proc give_guides {saved} {
       odb::dbGuide_create $net $layer $via_layer $box $congested
     }
   }
+}
+
+# guides kept aside, written to a file and read back in another session: a line per guide with the net,
+# layer, via layer (or -), box and congestion flag
+proc write_guides_file {saved path} {
+  set out [open $path w]
+  dict for {name guides} $saved {
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested
+      puts $out [list $name [$layer getName] [expr {$via_layer eq "NULL" ? "-" : [$via_layer getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] $congested]
+    }
+  }
+  close $out
+}
+
+proc read_guides_file {path} {
+  set tech [ord::get_db_tech]
+  set saved [dict create]
+  set in [open $path r]
+  while {[gets $in line] >= 0} {
+    if {[llength $line] != 8} {
+      utl::error FLW 916 "Guide file $path: line not understood: $line"
+    }
+    lassign $line name layer via_layer x0 y0 x1 y1 congested
+    set via_layer [expr {$via_layer eq "-" ? "NULL" : [$tech findLayer $via_layer]}]
+    dict lappend saved $name [list [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+  }
+  close $in
+  return $saved
 }
 
 # net names in a detailed router report, unescaped

@@ -90,8 +90,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(KNOLL_FLOW)/pre_global_route.tcl
 # the overflow over the DP fell from 653 to 19 in the stock 30 iterations and was still moving
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(KNOLL_FLOW)/post_global_route.tcl
-# the clock nets above the leaf level are routed first and held while the other nets are routed
-export PRE_DETAIL_ROUTE_TCL = $(KNOLL_FLOW)/pre_detail_route.tcl
+# the clock nets above the leaf level are routed first, after global routing, and held while the other nets
+# are routed (flow/route_tree_first.tcl, run by make grt)
 export POST_DETAIL_ROUTE_TCL = $(KNOLL_FLOW)/post_detail_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -69,8 +69,11 @@ timing:
 cts: place
 	$(ORFS_PLACE) cts
 
+# the clock nets above the leaf level are routed first and held, in a session of their own, on the global
+# route's database (flow/route_tree_first.tcl, which leaves a database that holds them already as it is)
 grt: cts
 	$(ORFS_PLACE) grt
+	$(ORFS_PLACE) run RUN_SCRIPT=$(KNOLL_ROOT)/flow/route_tree_first.tcl RUN_LOG_NAME_STEM=5_1_tree
 
 route: grt
 	$(ORFS_ROUTE) route

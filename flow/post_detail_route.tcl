@@ -1,3 +1,10 @@
-# the held clock nets get their own wires back (flow/pre_detail_route.tcl)
-release_routes $::held_tree_nets
-utl::info FLW 914 "[llength [lindex $::held_tree_nets 0]] held clock nets released."
+# the held clock nets get their own wires and guides back (flow/route_tree_first.tcl)
+source $::env(KNOLL_FLOW)/clock_routes.tcl
+set held {}
+foreach net [tree_nets] {
+  if {[$net isSpecial]} {
+    lappend held $net
+  }
+}
+release_routes [list $held [read_guides_file $::env(RESULTS_DIR)/5_1_grt_held.guides]]
+utl::info FLW 914 "[llength $held] held clock nets released."

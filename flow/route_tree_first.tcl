@@ -1,8 +1,20 @@
-# the clock nets above the leaf level are routed first and alone, with the other nets' guides taken away,
-# and then held as special wiring while the flow's detailed route does the rest (flow/clock_routes.tcl)
+# the clock nets above the leaf level are detailed-routed first and alone on the global route's database, with
+# the other nets' guides taken away, and written back held as special wiring, so that the flow's detailed
+# route does the rest around them (flow/clock_routes.tcl); flow/post_detail_route.tcl releases them
 # a net that this first route leaves with a marker is not held: its wire goes, and it is routed with the rest
+# this is a session of its own (make grt), since the detailed router keeps the layer range of its first call
+# for the whole session: a second call in the detailed route's session took Metal4 and Metal5 for every net
+# (DRT-0155), and the global route's session has already run pin access with the flow's range
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(KNOLL_FLOW)/clock_routes.tcl
 set tree [tree_nets]
+foreach net $tree {
+  if {[$net isSpecial]} {
+    utl::info FLW 917 "The global route's database holds its clock nets already; left as it is."
+    exit
+  }
+}
 set saved [take_guides [other_nets $tree]]
 set tree_report $::env(REPORTS_DIR)/5_route_tree_drc.rpt
 file delete -force $tree_report
@@ -27,6 +39,8 @@ foreach net $tree {
     lappend hold $net
   }
 }
-set ::held_tree_nets [hold_routes $hold]
-utl::info FLW 913 "[llength $tree] clock nets above the leaf level routed first: [llength [lindex $::held_tree_nets 0]] held,\
-  $freed with markers routed again with the other nets."
+lassign [hold_routes $hold] held guides
+write_guides_file $guides $::env(RESULTS_DIR)/5_1_grt_held.guides
+utl::info FLW 913 "[llength $tree] clock nets above the leaf level routed first: [llength $held] held,\
+  $freed with markers left to the detailed route."
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
