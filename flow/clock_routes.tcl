@@ -285,6 +285,41 @@ proc read_guides_file {path} {
   return $saved
 }
 
+# The pin access that the detailed router stores in the database (access points by master pin, and each
+# instance's index into them) is cleared, so that the next detailed route computes it afresh for every
+# instance. The flow's detailed route of a database written by the first route of the tree, with its nets
+# held, crashed after routing while it wrote the access points back (dbITerm::setAccessPoint, signal 11).
+proc clear_pin_access {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  set highest -1
+  foreach inst [$block getInsts] {
+    set highest [expr {max($highest, [$inst getPinAccessIdx])}]
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  set pins 0
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index <= $highest} {incr index} {
+          $mpin clearPinAccess $index
+        }
+        incr pins
+      }
+    }
+  }
+  # the master pins' access points went with their pin access; those that the block still lists (its ports')
+  # go too
+  set points 0
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr points
+  }
+  utl::info FLW 918 "Pin access cleared: [dict size $masters] masters, $pins master pins, highest index $highest,\
+    $points block access points."
+}
+
 # net names in a detailed router report, unescaped
 proc report_net_names {path} {
   set names [dict create]

@@ -23,7 +23,8 @@ file delete -force $tree_report
 # (on run r14's placement, this route with the flow's range left 2,492 shapes on Metal2 and Metal3 beyond a
 # pin's via stack, and with this range none)
 set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
-detailed_route -output_drc $tree_report -droute_end_iter 30 -verbose 1
+# on r14's placement the markers fell to 10 in four passes and stayed there to the 30th (12 minutes)
+detailed_route -output_drc $tree_report -droute_end_iter 12 -verbose 1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 give_guides $saved
 set marked [report_net_names $tree_report]
@@ -43,4 +44,5 @@ lassign [hold_routes $hold] held guides
 write_guides_file $guides $::env(RESULTS_DIR)/5_1_grt_held.guides
 utl::info FLW 913 "[llength $tree] clock nets above the leaf level routed first: [llength $held] held,\
   $freed with markers left to the detailed route."
+clear_pin_access
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
