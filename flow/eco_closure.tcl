@@ -79,7 +79,9 @@ proc repair_all {slew_margin cap_margin setup_margin hold_margin} {
 # an hour. The nets of the markers it leaves are routed again in the next round.
 set ::eco_route_passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 16}]
 # The clock nets above the leaf level that the round leaves alone are held as special wiring meanwhile
-# (flow/clock_routes.tcl), since the router otherwise moves them with their neighbours.
+# (flow/clock_routes.tcl), since the router otherwise moves them with their neighbours. The stored pin
+# access is cleared first, as for the flow's detailed route of held nets, since new cells beside held nets
+# are the state in which the router crashed writing access points back.
 proc eco_route {nets} {
   set hold {}
   foreach net [tree_nets] {
@@ -87,6 +89,7 @@ proc eco_route {nets} {
       lappend hold $net
     }
   }
+  clear_pin_access
   set held [hold_routes $hold]
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::eco_route_passes -verbose 1
   release_routes $held
