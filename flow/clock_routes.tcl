@@ -269,6 +269,28 @@ proc write_guides_file {saved path} {
   close $out
 }
 
+# the held nets' wire ids, a line each with the net's name and the id
+proc write_wires_file {wires path} {
+  set out [open $path w]
+  dict for {name id} $wires {
+    puts $out [list $name $id]
+  }
+  close $out
+}
+
+proc read_wires_file {path} {
+  set wires [dict create]
+  set in [open $path r]
+  while {[gets $in line] >= 0} {
+    if {[llength $line] != 2 || ![string is integer -strict [lindex $line 1]]} {
+      utl::error FLW 919 "Wire file $path: line not understood: $line"
+    }
+    dict set wires {*}$line
+  }
+  close $in
+  return $wires
+}
+
 proc read_guides_file {path} {
   set tech [ord::get_db_tech]
   set saved [dict create]
@@ -340,11 +362,13 @@ proc report_net_names {path} {
 }
 
 # A held net keeps its routing as special wiring, which the detailed router reads as fixed shapes and
-# leaves alone; its own wire stays in the database and is what it has again once released. Its guides are
-# kept aside meanwhile, since the global router's reading of the database's guides crashed on a special
-# net that had them (mergeSegments, signal 11). Returns the held nets and their guides.
+# leaves alone. Its own wire is detached from it meanwhile, since the router's write-back destroyed the wire
+# of every held net (run r15's trial); the wire stays in the database, found again by its id. Its guides are
+# kept aside too, since the global router's reading of the database's guides crashed on a special net that
+# had them (mergeSegments, signal 11). Returns the held nets, their guides and their wires' ids by name.
 proc hold_routes {nets} {
   set held {}
+  set wires [dict create]
   foreach net $nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -373,23 +397,33 @@ proc hold_routes {nets} {
         }
       }
     }
+    dict set wires [$net getName] [$wire getId]
+    $wire detach
     $net setSpecial
     lappend held $net
   }
-  return [list $held [take_guides $held]]
+  return [list $held [take_guides $held] $wires]
 }
 
-# the held nets get their own wires and guides back; fails if the router took a wire
+# the held nets get their own wires and guides back; fails if a wire is not found
 proc release_routes {hold} {
-  lassign $hold held guides
+  lassign $hold held guides wires
+  set block [ord::get_db_block]
   foreach net $held {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
-    if {[$net getWire] eq "NULL"} {
-      utl::error FLW 912 "Held clock net [$net getName] lost its wire."
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+    set name [$net getName]
+    set wire [expr {[dict exists $wires $name] ? [odb::dbWire_getWire $block [dict get $wires $name]] : "NULL"}]
+    if {$wire eq "NULL" || [$wire getNet] ne "NULL"} {
+      utl::error FLW 912 "The wire of held clock net $name is not in the database."
+    }
+    $wire attach $net
   }
   give_guides $guides
 }
+

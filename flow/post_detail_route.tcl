@@ -6,5 +6,6 @@ foreach net [tree_nets] {
     lappend held $net
   }
 }
-release_routes [list $held [read_guides_file $::env(RESULTS_DIR)/5_1_grt_held.guides]]
+release_routes [list $held [read_guides_file $::env(RESULTS_DIR)/5_1_grt_held.guides] \
+  [read_wires_file $::env(RESULTS_DIR)/5_1_grt_held.wires]]
 utl::info FLW 914 "[llength $held] held clock nets released."

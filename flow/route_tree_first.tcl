@@ -40,8 +40,9 @@ foreach net $tree {
     lappend hold $net
   }
 }
-lassign [hold_routes $hold] held guides
+lassign [hold_routes $hold] held guides wires
 write_guides_file $guides $::env(RESULTS_DIR)/5_1_grt_held.guides
+write_wires_file $wires $::env(RESULTS_DIR)/5_1_grt_held.wires
 utl::info FLW 913 "[llength $tree] clock nets above the leaf level routed first: [llength $held] held,\
   $freed with markers left to the detailed route."
 clear_pin_access
