@@ -87,6 +87,7 @@ proc tree_cells_off_straps {margin_um} {
   }
   set first_row [lindex [$block getRows] 0]
   set site [[$first_row getSite] getWidth]
+  set grid_x [[$first_row getBBox] xMin]
   set row_height [[$first_row getSite] getHeight]
   # row spans and orientation by origin y, since the rows stop at the macros
   set rows [dict create]
@@ -121,7 +122,7 @@ proc tree_cells_off_straps {margin_um} {
   foreach rows_away {0 1 -1 2 -2 3 -3 4 -4} {
     for {set step 0} {$step <= 60} {incr step} {
       foreach sign {1 -1} {
-        if {$step == 0 && ($rows_away == 0 || $sign < 0)} {
+        if {$step == 0 && $sign < 0} {
           continue
         }
         lappend offsets [list [expr {$step + 12 * abs($rows_away)}] [expr {$sign * $step}] $rows_away]
@@ -141,11 +142,15 @@ proc tree_cells_off_straps {margin_um} {
     set old_y [[$inst getBBox] yMin]
     $inst setPlacementStatus PLACED
     set width [[$inst getMaster] getWidth]
+    # a cell that the clock balancing has just inserted is not legal yet: its spots count from the nearest
+    # row and site (run r15: seven balance buffers on one unaligned spot found none)
+    set base_y [lindex [lsort -integer -index 1 [lmap row_y [dict keys $rows] {list $row_y [expr {abs($row_y - $y)}]}]] 0 0]
+    set base_x [expr {$grid_x + round(double($x - $grid_x) / $site) * $site}]
     set done 0
     foreach offset $offsets {
       lassign $offset - steps rows_away
-      set nx [expr {$x + $steps * $site}]
-      set ny [expr {$y + $rows_away * $row_height}]
+      set nx [expr {$base_x + $steps * $site}]
+      set ny [expr {$base_y + $rows_away * $row_height}]
       if {![dict exists $rows $ny]} {
         continue
       }
