@@ -181,29 +181,40 @@ proc worst_capacitance_pin {} {
 
 # An SRAM output that repair_design leaves over its capacitance limit, or within margin percent of it: slot
 # 0's A_DOUT[21] drove 65.27 fF against 64 fF after every round of the ECO of run r12, and slot 0's
-# A_DOUT[7] 64.51 fF on run r14. While the worst pin is such an output, its loads get a buffer at the pin;
-# returns how many outputs were buffered.
+# A_DOUT[7] 64.51 fF on run r14. The outputs that the violator listing names, and the worst pin when it is
+# within the margin, get a buffer at the pin that takes their loads; the buffered pin keeps its old
+# parasitics until the next extraction, so one pass takes them all. Returns how many outputs were buffered.
 proc buffer_macro_outputs {margin} {
-  set count 0
-  set done {}
-  while {[llength [set worst [worst_capacitance_pin]]] > 0} {
-    lassign $worst pin_name limit cap slack
-    if {$slack > $limit * $margin / 100.0 || $pin_name in $done} {
-      break
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      lappend names $pin_name
     }
-    lappend done $pin_name
+  }
+  set worst [worst_capacitance_pin]
+  if {[llength $worst] > 0} {
+    lassign $worst pin_name limit cap slack
+    if {$slack <= $limit * $margin / 100.0} {
+      lappend names $pin_name
+    }
+  }
+  set count 0
+  foreach pin_name [lsort -unique $names] {
     set pins [get_pins -quiet $pin_name]
     if {[llength $pins] != 1} {
       utl::warn FLW 982 "Capacitance violator $pin_name is not one pin, and is left as it is."
-      break
+      continue
     }
     if {[get_property $pins direction] ne "output"
         || ![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pins] ref_name]]} {
-      break
+      continue
     }
     set loads [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == input"]
     if {[llength $loads] == 0} {
-      break
+      continue
     }
     set box [[sta::sta_to_db_pin $pins] getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -211,8 +222,7 @@ proc buffer_macro_outputs {margin} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $x $y] \
       -buffer_name capbuf_$count -net_name capnet_$count
-    utl::info FLW 983 "Buffer capbuf_$count at [format {%.1f %.1f} $x $y] takes the [llength $loads] loads of\
-      $pin_name ([format %.2f [expr {$cap * 1000}]] fF against [format %.2f [expr {$limit * 1000}]])."
+    utl::info FLW 983 "Buffer capbuf_$count at [format {%.1f %.1f} $x $y] takes the [llength $loads] loads of $pin_name."
     incr count
   }
   return $count
