@@ -82,12 +82,41 @@ set ::eco_route_passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO
 # (flow/clock_routes.tcl), since the router otherwise moves them with their neighbours. The stored pin
 # access is cleared first, as for the flow's detailed route of held nets, since new cells beside held nets
 # are the state in which the router crashed writing access points back.
+# The tree's nets on the cells of a net that the last router report names are not held, so that the router
+# may move them with it: the leaf net clknet_5_26_0_clk_trunk_3_0 of run r15's trials, which crosses the
+# backpointer macro on TopMetal1, kept a Metal5 landing on a reserved track through every pass, since the
+# held stack of its driver's input took the spot where its landing fitted on r14.
 proc eco_route {nets} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/6_eco_drc.rpt
+  if {![file exists $report]} {
+    set report $::env(ECO_DRC_REPORT)
+  }
+  set free [dict create]
+  foreach name [dict keys [report_net_names $report]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other getNet] ne "NULL"} {
+          dict set free [[$other getNet] getName] 1
+        }
+      }
+    }
+  }
   set hold {}
   foreach net [tree_nets] {
-    if {![dict exists $nets [$net getName]]} {
-      lappend hold $net
+    if {[dict exists $nets [$net getName]]} {
+      continue
     }
+    if {[dict exists $free [$net getName]]} {
+      utl::info FLW 995 "Clock net [$net getName] above the leaf level is not held: it shares a cell with a net of\
+        the last router report."
+      continue
+    }
+    lappend hold $net
   }
   clear_pin_access
   set held [hold_routes $hold]
