@@ -402,12 +402,50 @@ proc hold_routes {nets} {
         }
       }
     }
+    # the router's patches (RECT in the wire's encoding, min-area pieces on the via stacks) are not path
+    # shapes: left out, the other nets were routed over them, with 198 Metal2 spacing errors and 85 shorts
+    # at the tree's via stacks on run r15
+    add_patches $swire $wire
     dict set wires [$net getName] [$wire getId]
     $wire detach
     $net setSpecial
     lappend held $net
   }
   return [list $held [take_guides $held] $wires]
+}
+
+# each patch of a wire as a special box. The decoder's patch call takes output arguments that neither Tcl nor
+# Python can pass, so the encoding is read directly: a patch is a path (opcode 0, its layer's id), the
+# point's x and y (opcodes 4 and 5), then the patch (opcode 14) and its three operands (opcode 11), which
+# are offsets from the point. Any other arrangement stops the flow.
+proc add_patches {swire wire} {
+  set tech [ord::get_db_tech]
+  set count 0
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) != 14} {
+      continue
+    }
+    set ops [lmap j [list [expr {$i - 3}] [expr {$i - 2}] [expr {$i - 1}] [expr {$i + 1}] [expr {$i + 2}] \
+               [expr {$i + 3}]] {expr {$j >= 0 && $j < $length ? [$wire getOpcode $j] & 0x1f : -1}}]
+    if {$ops ne "0 4 5 11 11 11"} {
+      utl::error FLW 920 "A patch of [[$wire getNet] getName] is encoded as $ops around it, not understood."
+    }
+    set layer [odb::dbTechLayer_getTechLayer $tech [$wire getData [expr {$i - 3}]]]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      utl::error FLW 921 "A patch of [[$wire getNet] getName] is on no routing layer."
+    }
+    set x [$wire getData [expr {$i - 2}]]
+    set y [$wire getData [expr {$i - 1}]]
+    set x0 [expr {$x + [$wire getData $i]}]
+    set y0 [expr {$y + [$wire getData [expr {$i + 1}]]}]
+    set x1 [expr {$x + [$wire getData [expr {$i + 2}]]}]
+    set y1 [expr {$y + [$wire getData [expr {$i + 3}]]}]
+    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE \
+      [expr {$x1 - $x0 >= $y1 - $y0 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+    incr count
+  }
+  return $count
 }
 
 # the held nets get their own wires and guides back; fails if a wire is not found
