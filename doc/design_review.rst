@@ -97,5 +97,5 @@ The plan was reviewed before design work against the requirements, by working co
      - sign-off parasitics check, run r14
    * - 22. With the trunk's guides on Metal4 and Metal5, the detailed router still left 2,992 shapes of the nets above the leaf level on Metal2 and Metal3 (run r14): 1,196 of the 3,239 tree cells had a pin under a Metal4 supply strap; within a pin's routing cell the guide spans Metal1 to Metal3, and a jog there costs the router no more than one on Metal5; the trunk passed each Metal5 supply pad on Metal3 under the strap; and the route of the other nets, and each ECO route, ripped the trunk's wires up with their neighbours.
      - H
-     - Tree cells are moved clear of the straps after the tree is built. The nets above the leaf level are then detailed-routed first and alone in a session of their own with the layer range Metal4 to Metal5, which the detailed router takes from ``set_routing_layers``, and are held as special wiring, their own wires detached, while the flow and each ECO round route the other nets. The ECO leaves these nets' routes in place when it reroutes detoured clock nets.
+     - Tree cells are moved clear of the straps after the tree is built. The nets above the leaf level are then detailed-routed first and alone in a session of their own with the layer range Metal4 to Metal5, which the detailed router takes from ``set_routing_layers``, and are held as special wiring, with the router's patches and their own wires detached, while the flow and each ECO round route the other nets (held without the patches, run r15a's stacks got 85 shorts). The ECO leaves these nets' routes in place when it reroutes detoured clock nets.
      - ``make check-rules`` item c and its bad input (run r15)

@@ -146,3 +146,23 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 0
      - 2,364,216 (sign-off)
      - r14-clock-tree.rst, mutants-r14.rst
+   * - r15a clock nets above the leaf level routed first and held; ECO buffers SRAM outputs near their limit
+     - 07468f9, ECO f9a3e16
+     - whole sign-off of the ECO's layout: routing, DRC and LVS fail (85 shorts at the tree's via stacks, whose patches were not held); electrical passes; mutants open
+     - +0.035
+     - 0.0
+     - +0.050
+     - 0
+     - 202 (sign-off)
+     - 2,365,083 (sign-off)
+     - r15-trunk-routes.rst
+   * - r15b patches held
+     - c2a9a81
+     - base route: sign-off router check 3 markers, none at the tree's stacks; ECO stopped in its third round (DRT-0053)
+     - +0.052 (ECO's extraction, round 2)
+     - n/a
+     - +0.050 (ECO's extraction)
+     - n/a
+     - n/a
+     - n/a
+     - r15-trunk-routes.rst
