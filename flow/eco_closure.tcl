@@ -78,8 +78,9 @@ proc repair_all {slew_margin cap_margin setup_margin hold_margin} {
 # 16 passes, rose to 109 in the 17th, where it rips up whole regions again, and then ran one worker for
 # an hour. The nets of the markers it leaves are routed again in the next round.
 set ::eco_route_passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 16}]
-# The clock nets above the leaf level that the round leaves alone are held as special wiring meanwhile
-# (flow/clock_routes.tcl), since the router otherwise moves them with their neighbours. The stored pin
+set ::eco_hold_tree [expr {[info exists ::env(ECO_HOLD_TREE)] && $::env(ECO_HOLD_TREE) eq "1"}]
+# With ECO_HOLD_TREE = 1, the clock nets above the leaf level that the round leaves alone are held as special
+# wiring meanwhile (flow/clock_routes.tcl), since the router otherwise moves them with their neighbours. The stored pin
 # access is cleared first, as for the flow's detailed route of held nets, since new cells beside held nets
 # are the state in which the router crashed writing access points back.
 # The tree's nets on the cells of a net that the last router report names are not held, so that the router
@@ -119,6 +120,12 @@ proc eco_route {nets} {
     lappend hold $net
   }
   clear_pin_access
+  # the hold is off unless ECO_HOLD_TREE is 1: with it, run r15b's ECO stopped inside the router in its third
+  # round (DRT-0053); without it, the same ECO ended in two rounds with no marker, and its routes left 9
+  # shapes of 3 tree nets on Metal2 and Metal3
+  if {!$::eco_hold_tree} {
+    set hold {}
+  }
   set held [hold_routes $hold]
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::eco_route_passes -verbose 1
   release_routes $held

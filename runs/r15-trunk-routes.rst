@@ -85,9 +85,11 @@ With the patches held (commit c2a9a81), two routes were made:
 - A trial from r14's placement in a scratch build (the tree of an earlier build of this run, in which four nets near the straps had been left to the flow's route): the global route, the first route of the tree, the flow's route and the finish, then ``signoff run signoff/knoll_stx.toml -D variant=base --only routing`` on the routed database. The router check found 3 markers and no short: no marker at the tree's via stacks, where r15a had 289; one Metal4 spacing of a tree net that the first route had left to the flow's route, the reserved-track landing of ``clknet_5_26_0_clk_trunk_3_0``, and a Metal5 short of ``net24643`` against an obstruction at a macro's pin edge, which the closure ECO reroutes.
 - ``make signoff`` in the clone of r15a, brought to commit c2a9a81, with the results from the global route on removed, so that the global route, the first route of the tree, the flow's route, the finish, the extraction and the ECO ran again: 1,500 nets held with 0 markers, 1 marker after the flow's route (the landing of ``clknet_5_26_0_clk_trunk_3_0``). The ECO buffered 12 SRAM outputs and added 3 diodes at SRAM inputs in round 1, and after round 2 had setup +0.052 ns, hold +0.050 ns, no slew or capacitance violator, 1 antenna net and 2 markers. Its third round stopped inside the detailed router (DRT-0053, "updateGCWorker cannot find frNet in DRWorker") at 40% of its first pass, with 17 violations, so the run ended there, with no views and no sign-off. Not traced yet: the rounds before it routed around the same held nets, and this round's only difference known is the Metal2 and Metal3 patches now held.
 
+The same ECO with the hold off (its ``eco_route`` given no net to hold, run in the same clone as the variant ``econohold``) ended in two rounds: setup +0.055 ns and hold +0.050 ns by its extraction, no slew, capacitance or antenna miss and no router marker; the leaf net's landing moved off the reserved track, since the trunk beside it was free to move. The product-rule report of its database (``6_1_fill.odb``, before the final report) gives item b 0 shapes and item c 9 shapes beyond a pin's via stack (7 at 1 to 5 um, 2 at 5 to 10 um) on 3 tree nets that the ECO's routes moved. No sign-off ran on it. The ECO now holds the tree only with ``ECO_HOLD_TREE=1``.
+
 Still open after r15
 --------------------
 
-- The closure ECO's third round crash with the tree's nets held (DRT-0053).
-- The leaf net ``clknet_5_26_0_clk_trunk_3_0`` across the backpointer macro: its Metal5 landing on a reserved track (one router marker, one shape of item b).
+- The closure ECO's third round crash with the tree's nets held (DRT-0053); without the hold, the 9 shapes that the ECO's routes leave on Metal2 and Metal3.
+- The leaf net ``clknet_5_26_0_clk_trunk_3_0`` across the backpointer macro, whose Metal5 landing fell on a reserved track after the flow's route (one marker, which only the ECO without the hold removed).
 - A whole sign-off of the flow with the patches held, and the views and ``runs/signoff.csv`` from it. The committed views and ``runs/signoff.csv`` are still those of r14.

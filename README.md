@@ -4,7 +4,7 @@ knoll-stx is the stixel extractor of a low-cost stereo camera ECU: a hard block 
 
 ![routed layout after the closure ECO of run r15a: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black](runs/img/r15-eco.png)
 
-The block is **not signed off**. It is synthesized, placed and routed to GDS at full size, with a clock tree built from the floorplan (a trunk of seven taps along the band, the memories fed a leaf tree early) and the flow's closure ECO. Run r15 (runs/r15-trunk-routes.rst) keeps the clock nets above the leaf level on Metal4 and Metal5: the tree's cells are placed clear of the Metal4 supply straps, and those nets are routed first, on Metal4 and Metal5 alone, and held while the other nets and the ECO are routed. Its whole run r15a took item c of the product-rule report from 2,992 shapes to none and passed the capacitance limit that r14 missed, but its sign-off is SIGNOFF FAIL: the held wiring had left out the router's patches on the tree's via stacks, and the flow's route ran other nets over them (routing, DRC and LVS fail with 85 shorts). That fault is fixed (held nets carry their patches): a route with the fix had no marker at the tree's stacks, but the closure ECO on it stopped inside the detailed router in its third round (run r15b), so a whole sign-off of the fixed flow has not been run. The last layout whose routing, DRC and LVS pass is r14's (runs/r14-clock-tree.rst, SIGNOFF FAIL on one SRAM output's capacitance). The RTL is frozen at commit bd0fe7b (runs/r05-rtl-freeze.rst), with a die of 4,188.48 x 1,047.06 um (4.386 mm2), a core of 4,168.32 x 986.58 um (4.112 mm2) and a starting utilization of 51.83%.
+The block is **not signed off**. It is synthesized, placed and routed to GDS at full size, with a clock tree built from the floorplan (a trunk of seven taps along the band, the memories fed a leaf tree early) and the flow's closure ECO. Run r15 (runs/r15-trunk-routes.rst) keeps the clock nets above the leaf level on Metal4 and Metal5: the tree's cells are placed clear of the Metal4 supply straps, and those nets are routed first, on Metal4 and Metal5 alone, and held while the other nets and the ECO are routed. Its whole run r15a took item c of the product-rule report from 2,992 shapes to none and passed the capacitance limit that r14 missed, but its sign-off is SIGNOFF FAIL: the held wiring had left out the router's patches on the tree's via stacks, and the flow's route ran other nets over them (routing, DRC and LVS fail with 85 shorts). That fault is fixed (held nets carry their patches): a route with the fix had no marker at the tree's stacks, but the closure ECO on it stopped inside the detailed router in its third round while it held the tree's nets, and without the hold it ended cleanly but for 9 shapes of item c (run r15b); a whole sign-off of the fixed flow has not been run. The last layout whose routing, DRC and LVS pass is r14's (runs/r14-clock-tree.rst, SIGNOFF FAIL on one SRAM output's capacitance). The RTL is frozen at commit bd0fe7b (runs/r05-rtl-freeze.rst), with a die of 4,188.48 x 1,047.06 um (4.386 mm2), a core of 4,168.32 x 986.58 um (4.112 mm2) and a starting utilization of 51.83%.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ The block is **not signed off**. It is synthesized, placed and routed to GDS at 
 
 What is closed on the layout of r14: setup and hold in both modes at every corner, slew and fanout limits, capacitance but for one SRAM output, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the function (every bench run passes on the RTL and on both netlists against the reference model, with coverage over 90%), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the pin-dense padding, the reserved Metal5 tracks and the committed views. On the layout of r15a, the capacitance limits (the ECO now buffers every SRAM output that comes within 3% of its limit) and the clock-trunk rule (item c, no shape) pass as well, with setup +0.035 ns and hold +0.050 ns.
 
-What is open: the mutant bar (25 of 30 after three attempts; the five survivors change no port under legal stimulus), in `signoff/pending`, and the closure of the flow of r15, in `signoff/pending` as the project's own `check_rules` row. r15a's layout fails routing, DRC and LVS through its own fault (the held tree nets without their patches), which commit c2a9a81 fixes; with that fix the closure ECO stopped inside the detailed router in its third round (DRT-0053), and one leaf clock net that crosses the backpointer macro keeps a Metal5 landing on a reserved track (one router marker, one shape of item b). No whole sign-off of the fixed flow has run, and the committed views and `runs/signoff.csv` are r14's. Of the project's own checks on r15a, the cell count, the four-state reset check and item c pass; item b fails on that landing; the clock tree, scan shift and layered antenna checks were not run on it. Release 1.0 has not been made, since the closure work is not closed.
+What is open: the mutant bar (25 of 30 after three attempts; the five survivors change no port under legal stimulus), in `signoff/pending`, and the closure of the flow of r15, in `signoff/pending` as the project's own `check_rules` row. r15a's layout fails routing, DRC and LVS through its own fault (the held tree nets without their patches), which commit c2a9a81 fixes; with that fix the closure ECO stopped inside the detailed router in its third round (DRT-0053) while it held the tree's nets. Without the hold, which is now the ECO's default (`ECO_HOLD_TREE=1` turns it on), the same ECO ended in two rounds with no router marker, no timing, capacitance or antenna miss and item b clean, but its routes left 9 shapes of 3 tree nets on Metal2 and Metal3. No whole sign-off of the fixed flow has run, and the committed views and `runs/signoff.csv` are r14's. Of the project's own checks on r15a, the cell count, the four-state reset check and item c pass; item b fails on that landing; the clock tree, scan shift and layered antenna checks were not run on it. Release 1.0 has not been made, since the closure work is not closed.
 
 The sign-off's antenna check does not count the SRAMs' own metal between an input pin and its gates, which the macro's LEF gives as a partial metal area. The closure ECO adds that metal when it chooses diodes, and `make check-antennas` runs the kit's antenna deck on the GDS with each layer's protection counted on its own and fails on any marker. It stands in for this part of the antenna check.
 
