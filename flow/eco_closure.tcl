@@ -122,7 +122,8 @@ proc eco_route {nets} {
   clear_pin_access
   # the hold is off unless ECO_HOLD_TREE is 1: with it, run r15b's ECO stopped inside the router in its third
   # round (DRT-0053); without it, the same ECO ended in two rounds with no marker, and its routes left 9
-  # shapes of 3 tree nets on Metal2 and Metal3
+  # shapes of 3 tree nets on Metal2 and Metal3, which make eco then routes again on Metal4 and Metal5
+  # (flow/eco_tree_layers.tcl)
   if {!$::eco_hold_tree} {
     set hold {}
   }

@@ -150,4 +150,8 @@ eco:
 	$(ORFS_ECO) FLOW_VARIANT=$(ECO_VARIANT) KNOLL_PLAN=$(FLOW_BUILD)/plan/base run RUN_SCRIPT=$(ECO_SCRIPT) \
 		RUN_LOG_NAME_STEM=6_eco ECO_DETOUR_LIST=$(ECO_RESULTS)/detoured_clocks.txt ECO_DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt \
 		ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef
+# the tree's nets that the ECO's routes took below Metal4 are routed again on Metal4 and Metal5, in a session
+# of their own
+	$(ORFS_ECO) FLOW_VARIANT=$(ECO_VARIANT) KNOLL_PLAN=$(FLOW_BUILD)/plan/base run \
+		RUN_SCRIPT=$(KNOLL_ROOT)/flow/eco_tree_layers.tcl RUN_LOG_NAME_STEM=6_eco_tree
 	$(ORFS_ECO) FLOW_VARIANT=$(ECO_VARIANT) KNOLL_PLAN=$(FLOW_BUILD)/plan/base do-6_final.sdc do-6_report do-gds
