@@ -273,7 +273,7 @@ The ``clk`` tree is built by ``flow/clock_tree.tcl`` before the tree builder run
 - After the tree builder, ``flow/clock_balance.tcl`` pads each branch below a tap or a wide gate whose registers arrive more than 80 ps before the median of all registers at the slow corner, with ``sg13g2_buf_8`` at the branch's root. Taps with few registers (the ends of the core) and the wide gates near the core's ends need this.
 - Every net above the leaf level routes on Metal4 and Metal5 only. The global router gives that range to clock nets that drive no register clock pin. It takes a clock gate's clock pin for a register's, so every net above the leaf level is routed again with the range set explicitly (``route_trunks_high`` in ``flow/kit/clock_layers.tcl``).
 - The detailed router reaches a pin from Metal4 straight above it only where no Metal4 supply strap lies over the pin. After the tree is built, each tree cell with a signal pin within 1.2 um of a strap is moved by whole sites, in its row or up to two rows away, to the nearest free spot clear of the straps, and kept there (``tree_cells_off_straps`` in ``flow/clock_routes.tcl``).
-- The nets above the leaf level are detailed-routed first and alone, with the other nets' guides taken away, and are then held as special wiring while the flow routes the other nets, so that those nets' pin access and detours cannot push them down to Metal2 and Metal3 (``flow/route_tree_first.tcl``, run by ``make grt`` in a session of its own, and ``flow/post_detail_route.tcl``). A net that this first route leaves with a router marker is not held, and is routed again with the rest. Each route of the closure ECO holds them in the same way.
+- The nets above the leaf level are detailed-routed first and alone, with the other nets' guides taken away, and are then held as special wiring while the flow routes the other nets, so that those nets' pin access and detours cannot push them down to Metal2 and Metal3 (``flow/route_tree_first.tcl``, run by ``make grt`` in a session of its own, and ``flow/post_detail_route.tcl``). A net that this first route leaves with a router marker is not held, and is routed again with the rest. The closure ECO's routes do not hold them, since its third round stopped inside the router with them held (run r15b), so after the ECO each net above the leaf level that its routes took below Metal4 beyond a pin's via stack is routed again alone, on Metal4 and Metal5, with every other net held (``flow/eco_tree_layers.tcl``).
 
 ``cfg_clk`` has 76 sinks in the south gap and is built by the tree builder alone.
 

@@ -166,3 +166,13 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - n/a
      - n/a
      - r15-trunk-routes.rst
+   * - r16 tree nets that the ECO moved below Metal4 routed again on Metal4 and Metal5
+     - 443d134
+     - whole sign-off of the ECO's layout: SIGNOFF OPEN, only mutants open; routing, DRC, LVS, electrical, rebuilt views pass; product rules clean
+     - +0.055
+     - 0.0
+     - +0.050
+     - 0
+     - 0 (sign-off)
+     - 2,364,875 (sign-off)
+     - r16-signoff.rst

@@ -2,37 +2,40 @@
 
 knoll-stx is the stixel extractor of a low-cost stereo camera ECU: a hard block in IHP SG13G2 at 120 MHz that takes the stereo matcher's binned matching costs column by column and returns, for every stixel column, a 64-bit descriptor with the free-space base disparity, the base and top rows and the stixel's cost. The base disparity comes from a dynamic program over columns decided five columns late, and the top row from a one-dimensional program over the column's rows. The block holds eight 512x64 SRAMs as a ring of column slices and one 64x64 SRAM of backpointers.
 
-![routed layout after the closure ECO of run r15a: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black](runs/img/r15-eco.png)
+![routed layout after the closure ECO of run r16: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black](runs/img/r16-eco.png)
 
-The block is **not signed off**. It is synthesized, placed and routed to GDS at full size, with a clock tree built from the floorplan (a trunk of seven taps along the band, the memories fed a leaf tree early) and the flow's closure ECO. Run r15 (runs/r15-trunk-routes.rst) keeps the clock nets above the leaf level on Metal4 and Metal5: the tree's cells are placed clear of the Metal4 supply straps, and those nets are routed first, on Metal4 and Metal5 alone, and held while the other nets and the ECO are routed. Its whole run r15a took item c of the product-rule report from 2,992 shapes to none and passed the capacitance limit that r14 missed, but its sign-off is SIGNOFF FAIL: the held wiring had left out the router's patches on the tree's via stacks, and the flow's route ran other nets over them (routing, DRC and LVS fail with 85 shorts). That fault is fixed (held nets carry their patches): a route with the fix had no marker at the tree's stacks, but the closure ECO on it stopped inside the detailed router in its third round while it held the tree's nets, and without the hold it ended cleanly but for 9 shapes of item c (run r15b); a whole sign-off of the fixed flow has not been run. The last layout whose routing, DRC and LVS pass is r14's (runs/r14-clock-tree.rst, SIGNOFF FAIL on one SRAM output's capacitance). The RTL is frozen at commit bd0fe7b (runs/r05-rtl-freeze.rst), with a die of 4,188.48 x 1,047.06 um (4.386 mm2), a core of 4,168.32 x 986.58 um (4.112 mm2) and a starting utilization of 51.83%.
+The block is **not signed off**: its last whole run, r16 (runs/r16-signoff.rst), is SIGNOFF OPEN with one open item, the mutant bar. It is synthesized, placed and routed to GDS at full size, with a clock tree built from the floorplan (a trunk of seven taps along the band, the memories fed a leaf tree early) and the flow's closure ECO. The clock nets above the leaf level stay on Metal4 and Metal5: the tree's cells are placed clear of the Metal4 supply straps, those nets are routed first and alone and held while the other nets are routed, and after the closure ECO any of them that its routes took lower is routed again alone on Metal4 and Metal5. The RTL is frozen at commit bd0fe7b (runs/r05-rtl-freeze.rst), with a die of 4,188.48 x 1,047.06 um (4.386 mm2), a core of 4,168.32 x 986.58 um (4.112 mm2) and a starting utilization of 51.83%.
 
 ## Targets and results
 
+Figures of r16 come from `make signoff`'s steps in a clean clone of commit 443d134 and the sign-off run with `--record` on that build.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk setup, slow corner, 5% OCV, 250 ps | 8.33 ns | +0.057 ns after the closure ECO | r14, 199a575 |
-| hold, every corner, 50 ps | 0 ns | +0.043 ns at fast, +0.212 ns at slow after the ECO | r14 |
-| cfg_clk | 25 ns, asynchronous | met (sign-off) | r14 |
-| scan shift | 40 ns | +0.335 ns setup, +0.043 ns hold | r14 |
-| port budgets | north 3.3 ns in, 3.7 ns out; south 4.2 ns; register port 11 ns | met, port registers within 0.126 ns of their mean at slow (limit 0.5); sign-off's sdc, constrained and exceptions checks pass | r14 |
-| clock tree | clock-pin slew at most 150 ps at typical | 65.9 ps; insertion 1.790 to 2.182 ns and skew 0.392 ns at slow (2.634 to 3.448 and 0.814 with the stock tree of r13) | r14 (`make check-clock-tree`) |
+| clk setup, slow corner, 5% OCV, 250 ps | 8.33 ns | +0.055 ns after the closure ECO | r16, 443d134 |
+| hold, every corner, 50 ps | 0 ns | +0.050 ns at fast, +0.203 ns at slow | r16 |
+| cfg_clk | 25 ns, asynchronous | met (sign-off) | r16 |
+| scan shift | 40 ns | +0.117 ns setup, +0.050 ns hold | r16 |
+| port budgets | north 3.3 ns in, 3.7 ns out; south 4.2 ns; register port 11 ns | met, clk port registers within 0.170 ns of their mean at slow (limit 0.5); sign-off's sdc, constrained and exceptions checks pass | r16 |
+| clock tree | clock-pin slew at most 150 ps at typical | 65.3 ps; insertion 1.826 to 2.213 ns and skew 0.387 ns at slow (2.634 to 3.448 and 0.814 with the stock tree of r13) | r16 (`make check-clock-tree`) |
 | outline | 4:1, 52% starting utilization | 4,188.48 x 1,047.06 um (4.00:1), 51.83% | r02, frozen at r05 |
-| routing | no overflow, no violation | r14: 0 overflow at global route, 1 marker after the flow's route, 0 after the ECO, 0 in the sign-off's router check; r15a: 289 markers in the sign-off's router check, 286 of them at the tree's via stacks; r15b: 3 markers on the flow's route, none at the stacks, ECO stopped in its third round | r14; r15a 07468f9/f9a3e16; r15b c2a9a81 |
-| IR drop | 3% per rail | at most 0.102% (1.22 mV, sign-off), 71.1 mW on the workload | r14 |
-| LVS | clean | clean on r14; 85 shorts on r15a | r14, r15a |
-| DRC | clean | the kit's main rule sets pass on r14 (extra sets not run); r15a fails M2.b 198 times and M4.b 4 times | r14, r15a |
-| product rules | padding intact, no block shape on reserved Metal5, clock trunks on Metal4 and Metal5, nothing on TopMetal2 | r15a: padding intact on 12,275 cells, nothing on TopMetal2, no clock shape below Metal4 beyond a pin's via stack (2,992 on r14) and none above Metal5, 1 shape on a reserved Metal5 track (a leaf clock net's TopVia1 landing) | r15a (`make check-rules`), r14 |
+| routing | no overflow, no violation | 0 overflow at global route, 1 marker after the flow's route, 0 after the ECO, 0 in the sign-off's router check | r16 |
+| electrical | slew, capacitance and fanout limits | met at every corner; worst SRAM output 62.2 fF against 64 fF at slow | r16 |
+| IR drop | 3% per rail | at most 0.095% (1.14 mV, sign-off), 71.1 mW on the workload | r16 |
+| LVS | clean | clean | r16 |
+| DRC | clean | the kit's main rule sets pass (extra sets not run) | r16 |
+| product rules | padding intact, no block shape on reserved Metal5, clock trunks on Metal4 and Metal5, nothing on TopMetal2 | padding intact on 12,275 cells, no shape on the 728 reserved tracks, no clock shape below Metal4 beyond a pin's via stack (2,992 on r14) and none above Metal5, nothing on TopMetal2 | r16 (`make check-rules`, `build/views/knoll_stx_rules.rst`) |
 | column period (bench) | at most 520 cycles | 516 cycles mean, 519 longest interval | bench workload, 2da5a7e |
 | latency (bench) | at most 3,740 cycles | 3,196 cycles | bench workload, 2da5a7e |
-| cells as placed | about 31,000 (first estimate); about 56,000 planned at eight lanes (doc/plan.rst, Planned size) | 56,212 routed (39,469 at synthesis without buffers and ties) | r14 |
-| bench coverage | 90% lines and branches | 98.3% lines, 97.4% branches (sign-off) | r14 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20, after a third attempt with runs from a random start state | r14 |
-| gate-level bench | every run on both netlists | 24 of 24 | r14 |
-| hand-off views | rebuilt alike | LEF, three Liberty models and two SDCs in `views/` equal those built (`[[rebuilt]]`) | r14 |
+| cells as placed | about 31,000 (first estimate); about 56,000 planned at eight lanes (doc/plan.rst, Planned size) | 56,265 routed (39,473 at synthesis without buffers and ties) | r16 |
+| bench coverage | 90% lines and branches | 98.3% lines, 97.4% branches (sign-off) | r16 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20, after a third attempt with runs from a random start state | r14, r16 |
+| gate-level bench | every run on both netlists | 24 of 24 | r16 |
+| hand-off views | rebuilt alike | LEF, three Liberty models and two SDCs in `views/` equal those built (`[[rebuilt]]`) | r16 |
 
-What is closed on the layout of r14: setup and hold in both modes at every corner, slew and fanout limits, capacitance but for one SRAM output, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the function (every bench run passes on the RTL and on both netlists against the reference model, with coverage over 90%), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the pin-dense padding, the reserved Metal5 tracks and the committed views. On the layout of r15a, the capacitance limits (the ECO now buffers every SRAM output that comes within 3% of its limit) and the clock-trunk rule (item c, no shape) pass as well, with setup +0.035 ns and hold +0.050 ns.
+What is closed on the layout of r16: setup and hold in both modes at every corner, slew, capacitance and fanout limits, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the function (every bench run passes on the RTL and on both netlists against the reference model, with coverage over 90%), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the four product rules and the committed views. The project's own checks pass on it: the cell counts, the four-state reset check, the product rules, the clock tree by corner and mode and the scan shift through every chain.
 
-What is open: the mutant bar (25 of 30 after three attempts; the five survivors change no port under legal stimulus), in `signoff/pending`, and the closure of the flow of r15, in `signoff/pending` as the project's own `check_rules` row. r15a's layout fails routing, DRC and LVS through its own fault (the held tree nets without their patches), which commit c2a9a81 fixes; with that fix the closure ECO stopped inside the detailed router in its third round (DRT-0053) while it held the tree's nets. Without the hold, which is now the ECO's default (`ECO_HOLD_TREE=1` turns it on), the same ECO ended in two rounds with no router marker, no timing, capacitance or antenna miss and item b clean, but its routes left 9 shapes of 3 tree nets on Metal2 and Metal3. No whole sign-off of the fixed flow has run, and the committed views and `runs/signoff.csv` are r14's. Of the project's own checks on r15a, the cell count, the four-state reset check and item c pass; item b fails on that landing; the clock tree, scan shift and layered antenna checks were not run on it. Release 1.0 has not been made, since the closure work is not closed.
+What is open: the mutant bar (25 of 30 after three attempts; the five survivors change no port under legal stimulus), in `signoff/pending`. The closure ECO does not hold the tree's nets in its routes, since with them held its third round stopped inside the detailed router on r15b (DRT-0053, not traced); the step after it stands in. The leaf net `clknet_5_26_0_clk_trunk_3_0`, whose cluster straddles the backpointer macro, left a Metal5 landing on a reserved track after the flow's route, which the ECO's route moved off; the tree builder's clusters are not split by the macro's side.
 
 The sign-off's antenna check does not count the SRAMs' own metal between an input pin and its gates, which the macro's LEF gives as a partial metal area. The closure ECO adds that metal when it chooses diodes, and `make check-antennas` runs the kit's antenna deck on the GDS with each layer's protection counted on its own and fails on any marker. It stands in for this part of the antenna check.
 
@@ -52,7 +55,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow, stage by stage, under `build/flow/`; `make grt` also routes the clock nets above the leaf level first and writes them held (`flow/route_tree_first.tcl`) |
 | `make early` | the early sign-off on the globally placed database |
 | `make signoff` | the flow to GDS (4 threads a stage, `PLACE_CORES` and `FLOW_CORES`, and 8 for the detailed route, `ROUTE_CORES`), the closure ECO (`ECO_CORES`, 8), the hand-off views, the whole sign-off run, which holds the committed views to those just built, and the project's own checks |
-| `make eco` | the closure ECO on the routed database (`flow/eco_closure.tcl`: antennas, slew, capacitance, setup and hold, then a detailed route bounded at 16 passes, in up to four rounds while timing, antennas or falling router markers call for one, each after the first timed with an extraction made in a session of its own and scaled per corner), as the flow variant `eco` or the one that `ECO_VARIANT` names; `ECO_SCRIPT=$PWD/flow/eco_repair.tcl` runs the ECO that made the adopted layout of r07 (sign-off on a variant: `signoff run signoff/knoll_stx.toml -D variant=NAME`) |
+| `make eco` | the closure ECO on the routed database (`flow/eco_closure.tcl`: antennas, slew, capacitance, setup and hold, then a detailed route bounded at 16 passes, in up to four rounds while timing, antennas or falling router markers call for one, each after the first timed with an extraction made in a session of its own and scaled per corner; then `flow/eco_tree_layers.tcl` routes again on Metal4 and Metal5, alone, the clock nets above the leaf level that the ECO's routes took below Metal4), as the flow variant `eco` or the one that `ECO_VARIANT` names; `ECO_SCRIPT=$PWD/flow/eco_repair.tcl` runs the ECO that made the adopted layout of r07 (sign-off on a variant: `signoff run signoff/knoll_stx.toml -D variant=NAME`) |
 | `make own-checks` | the four-state reset check, the product-rule report, skew and insertion by corner and mode, the cell counts, the scan shift through every chain and the kit's antenna deck on the GDS with each layer's protection counted on its own, each with its bad-input case |
 | `make views` | GDS, LEF abstract with the reserved Metal5 tracks open (its pins checked against their sides and layers), a Liberty model per corner, the netlist, SPEF per corner, the SDC of each mode and the product-rule report, under `build/views/`; the LEF, the Liberty models and the SDCs are committed in `views/` |
 
