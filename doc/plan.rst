@@ -337,7 +337,7 @@ Product rules
 Planned size
 ------------
 
-The specification estimated about 31,000 cells as placed, and the plan expected about 25,800 cells at synthesis (run r01). At eight lanes, the smallest supported count, the layout of run r14 holds 56,212 cells as placed and routed, so the planned size is corrected to about 56,000 cells. The design keeps its function and its lanes, and the figure follows from the units below and from what the physical flow adds to them.
+The specification estimated about 31,000 cells as placed, and the plan expected about 25,800 cells at synthesis (run r01). At eight lanes, the smallest supported count, the layout of run r16 holds 56,265 cells as placed and routed, so the planned size is corrected to about 56,000 cells. The design keeps its function and its lanes, and the figure follows from the units below and from what the physical flow adds to them.
 
 A synthesis of the frozen RTL with the flow's settings (``ABC_AREA = 1``, the slow corner's libraries, the same cells left out) but with every module kept as a hierarchy of its own (``SYNTH_HIERARCHICAL = 1``) gives each unit's share. Buffers and ties are left out, as the flow removes the synthesis buffers and makes its own ties.
 
@@ -405,19 +405,19 @@ A synthesis of the frozen RTL with the flow's settings (``ABC_AREA = 1``, the sl
      - 404
      - 40,836
 
-The flat synthesis of the flow optimizes across the units' boundaries and gives 39,469 cells without buffers, delay cells and ties in run r14, as the sign-off counts them, 3.3% fewer. The DP, with its two state banks and eight lanes, holds nearly half of them.
+The flat synthesis of the flow optimizes across the units' boundaries and gives 39,469 cells without buffers, delay cells and ties in runs r14 and r16, as the sign-off counts them, 3.3% fewer. The DP, with its two state banks and eight lanes, holds nearly half of them.
 
-The physical flow then adds 16,768 cells, 42% of the synthesized count, where the estimate's 31,000 over 25,800 allowed about 20%. The layout of r14's first ECO (the final layout differs only in the nets that its last ECO rounds changed, 56,212 cells) counts them by kind as follows. Fill cells (434,233) are not counted, no tap or decap cell is placed, and the nine SRAMs are counted apart.
+The physical flow then adds 16,796 cells, 43% of the synthesized count, where the estimate's 31,000 over 25,800 allowed about 20%. The layout of r16 counts them by kind as follows, the clock tree's cells found by tracing from the clock pins through buffers, inverters and clock gates. Fill cells (434,106) are not counted, no tap or decap cell is placed, and the nine SRAMs are counted apart.
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
-     - Cells in r14
+     - Cells in r16
      - Source
    * - logic
      - 29,978
-     - synthesis, 2,411 of them inverters
+     - synthesis, 2,411 of them inverters (the clock tree's 176 inverters are counted with the tree)
    * - flip-flops
      - 9,087
      - synthesis, all scan flip-flops after the floorplan step
@@ -425,7 +425,7 @@ The physical flow then adds 16,768 cells, 42% of the synthesized count, where th
      - 404
      - synthesis
    * - repair and port buffers
-     - 9,512
+     - 9,513
      - timing and electrical repair from placement to the closure ECO, and the port buffers
    * - clock tree buffers and inverters
      - 3,138
@@ -434,13 +434,13 @@ The physical flow then adds 16,768 cells, 42% of the synthesized count, where th
      - 2,832
      - one for every tied pin, 1,876 of them at the SRAMs' tied inputs
    * - hold cells
-     - 966
-     - hold repair, 964 delay cells and 2 buffers
+     - 998
+     - hold repair, 996 delay cells and 2 buffers
    * - antenna diodes
-     - 320
-     - 17 from the flow's antenna repair and 303 from the closure ECO
+     - 315
+     - the flow's antenna repair and the closure ECO
    * - all
-     - 56,237
+     - 56,265
      -
 
 The first three rows add up to the same 39,469 as the synthesis. The planned size is therefore about 39,500 synthesized cells and about 16,800 added in layout, 56,000 in all. This is inside the sign-off configuration's 62,000 cells.
