@@ -104,7 +104,15 @@ The figures of the tree are those of ``make check-clock-tree`` on the sign-off's
 Own checks
 ----------
 
-``make -k own-checks`` on the layout: the cell counts (39,473 synthesized cells without buffers and ties, 56,265 placed without fill, and 9 macros), the four-state reset check, the product rules, the clock tree in each corner and mode, and the scan shift (9 chains, 1,223 shift cycles, every chain back after exactly its length) passed, and each refused its bad input. The kit's antenna deck on the GDS with each layer's protection counted on its own (``make check-antennas``) had not finished when these were read; its result is given in the release record.
+``make -k own-checks`` on the layout: the cell counts (39,473 synthesized cells without buffers and ties, 56,265 placed without fill, and 9 macros), the four-state reset check, the product rules, the clock tree in each corner and mode, and the scan shift (9 chains, 1,223 shift cycles, every chain back after exactly its length) passed, and each refused its bad input. The kit's antenna deck on the GDS with each layer's protection counted on its own (``make check-antennas``) failed, and refused its bad input too::
+
+    antenna rules by layer on .../eco/6_final.gds (knoll_stx): 31 rules, 18 markers at 4 gates
+    FAIL: Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2: gate at (2431.70, 818.66), ratio 203.3
+    FAIL: Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2: gate at (2433.06, 816.96), ratio 203.3
+    FAIL: Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2: gate at (3140.70, 457.98), ratio 200.6
+    FAIL: Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2: gate at (3140.70, 459.85), ratio 200.6
+
+The gates are an input of ``_41992_`` (``sg13g2_a22oi_1``) and the input of ``place21740`` (``sg13g2_buf_1``, net ``net21751``, 353 um of Metal3 and 209 um of Metal4 to 7 loads). The input nets of ``_41992_`` run 540 to 790 um on Metal2 to Metal5. The closure ECO repairs antennas as OpenROAD's checker judges them, with a margin of 20%, and that checker found none of these nets near the limit; the sign-off's antenna check passes. The miss stands in ``signoff/pending`` as the project's ``check_antennas`` row. Not fixed in this run.
 
 .. image:: img/r16-eco.png
 
@@ -112,5 +120,6 @@ Still open
 ----------
 
 - The mutant bar, 25 of 30 against 26, after its third attempt (``signoff/pending``).
+- The layered antenna deck's 4 gates at ratios of 200.6 and 203.3 (``signoff/pending``, ``check_antennas``).
 - The closure ECO's crash with the tree's nets held (DRT-0053), not traced; the ECO does not hold them, and the tree step stands in for the hold.
 - The leaf net ``clknet_5_26_0_clk_trunk_3_0``, whose cluster straddles the backpointer macro, kept a Metal5 landing on a reserved track after the flow's route; the ECO's route moved it off. Its cluster is not split.
