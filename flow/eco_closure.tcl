@@ -2,8 +2,8 @@
 # parasitics. Each later one is timed with this session's extraction of the routes so far, scaled per
 # corner as the sign-off scales its own (capacitance times 1.12 at the slow corner and 0.88 at the fast
 # one), and runs only while that extraction shows a setup, hold, slew or capacitance miss, an antenna
-# (SRAM inputs counted with the metal inside the macro) or router markers that the last round reduced, at most
-# ECO_ROUNDS rounds in all.
+# (SRAM inputs counted with the metal inside the macro), a gate within 10% of its antenna limit or router
+# markers that the last round reduced, at most ECO_ROUNDS rounds in all.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(KNOLL_FLOW)/kit/padding.tcl
@@ -138,10 +138,12 @@ proc eco_round {round slew_margin cap_margin setup_margin hold_margin nets_name}
   set before [placement_now]
   set violations [check_antennas]
   utl::info FLW 975 "Round $round: $violations nets over the antenna ratio limit."
+  set entries [antenna_gate_ratios]
   # repaired with a margin even when none is over: the kit's layered rule deck found a repair buffer's input
   # at 200.4 against 200 on run r14, where check_antennas found none
   repair_antenna_nets 20
-  diode_macro_inputs 10
+  diode_macro_inputs 10 [antenna_gate_ratios]
+  diode_near_limit_gates 10 $entries
   repair_all $slew_margin $cap_margin $setup_margin $hold_margin
   if {[file exists $::env(REPORTS_DIR)/6_eco_drc.rpt]} {
     report_nets $::env(REPORTS_DIR)/6_eco_drc.rpt nets
@@ -220,12 +222,14 @@ set last_markers -1
 for {set round 2} {$round <= $::eco_rounds} {incr round} {
   set misses [extract_routes 6_eco_round[expr {$round - 1}]]
   set antennas [check_antennas]
-  set macro_antennas [llength [macro_input_antennas 10]]
+  set entries [antenna_gate_ratios]
+  set macro_antennas [llength [macro_input_antennas 10 $entries]]
+  set near [llength [near_limit_gates 10 $entries]]
   set markers [marker_count]
   utl::info FLW 977 "After round [expr {$round - 1}]: $misses timing misses, $antennas antenna nets,\
-    $macro_antennas SRAM inputs near the antenna limit, $markers router markers."
+    $macro_antennas SRAM inputs and $near other gates near the antenna limit, $markers router markers."
   set falling [expr {$last_markers < 0 || $markers < $last_markers}]
-  if {$misses == 0 && $antennas == 0 && $macro_antennas == 0 && ($markers == 0 || !$falling)} {
+  if {$misses == 0 && $antennas == 0 && $macro_antennas == 0 && $near == 0 && ($markers == 0 || !$falling)} {
     break
   }
   set last_markers $markers
@@ -234,7 +238,7 @@ for {set round 2} {$round <= $::eco_rounds} {incr round} {
 }
 
 set misses [extract_routes 6_eco_final]
-utl::info FLW 978 "Closure ECO ends with $misses timing misses, [llength [macro_input_antennas 10]] SRAM inputs\
+utl::info FLW 978 "Closure ECO ends with $misses timing misses, [llength [macro_input_antennas 10 [antenna_gate_ratios]]] SRAM inputs\
   near the antenna limit, [marker_count] router markers."
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 

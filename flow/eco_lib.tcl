@@ -264,23 +264,18 @@ proc macro_internal_ratios {} {
   return $ratios
 }
 
-# SRAM inputs whose nets break the cumulative antenna ratio once the metal inside the macro is counted.
-# check_antennas leaves that metal out, and on the layout of run r12 the kit's rule deck, with a driver
-# counted only from the layer where it joins, found slot 0's A_ADDR[6] at 235 against 200, where
-# check_antennas read 180.6. Returns the input pins whose ratio, with the inner metal, comes within
-# margin percent of the limit on a layer where no diffusion protects the gate yet; pins whose own routes
-# add less than one to the ratio are left to the macro.
-proc macro_input_antennas {margin} {
-  set ratios [macro_internal_ratios]
-  set path $::env(RESULTS_DIR)/6_eco_macro_antennas.rpt
+# every gate's cumulative antenna ratio on each metal layer, with the layer's limit, from check_antennas'
+# verbose report, as a list of {instance pin master layer ratio limit}
+proc antenna_gate_ratios {} {
+  set path $::env(RESULTS_DIR)/6_eco_antenna_ratios.rpt
   check_antennas -verbose -report_file $path
   set report [open $path r]
-  set found {}
+  set entries {}
   set pin ""
   set cumulative ""
   while {[gets $report line] >= 0} {
     if {[regexp {^\s*Pin:\s+(\S+)/(\S+) \((\S+)\)} $line -> inst_name pin_name master]} {
-      set pin [expr {[dict exists $ratios $master $pin_name] ? [list $inst_name $pin_name $master] : ""}]
+      set pin [list $inst_name $pin_name $master]
       set layer ""
       set cumulative ""
     } elseif {$pin eq ""} {
@@ -289,13 +284,9 @@ proc macro_input_antennas {margin} {
       set cumulative ""
     } elseif {[string match *Metal* $layer] && [regexp {^\s*Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
       set cumulative $value
-    } elseif {$cumulative ne "" && [regexp {^\s*Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
-      lassign $pin inst_name pin_name master
-      set total [expr {$cumulative + [dict get $ratios $master $pin_name]}]
-      if {$cumulative >= 1.0 && $total > $limit * (1.0 - $margin / 100.0) && "$inst_name/$pin_name" ni $found} {
-        utl::info FLW 985 "$inst_name/$pin_name: cumulative ratio [format %.1f $total] on $layer with the\
-          macro's own metal, against $limit."
-        lappend found "$inst_name/$pin_name"
+    } elseif {$cumulative ne "" && [regexp {^\s*Required ratio:\s+([0-9.]+) \((Cumulative[a-z ]*)\)} $line -> limit kind]} {
+      if {$kind eq "Cumulative area"} {
+        lappend entries [list {*}$pin $layer $cumulative $limit]
       }
       set cumulative ""
     }
@@ -305,17 +296,95 @@ proc macro_input_antennas {margin} {
   if {$pin ne "" && $cumulative ne ""} {
     utl::error FLW 986 "Antenna report $path ends inside a pin's entry."
   }
+  if {[llength $entries] == 0} {
+    utl::error FLW 997 "Antenna report $path gives no cumulative ratio."
+  }
+  return $entries
+}
+
+# SRAM inputs whose nets break the cumulative antenna ratio once the metal inside the macro is counted.
+# check_antennas leaves that metal out, and on the layout of run r12 the kit's rule deck, with a driver
+# counted only from the layer where it joins, found slot 0's A_ADDR[6] at 235 against 200, where
+# check_antennas read 180.6. Returns the input pins whose ratio, with the inner metal, comes within
+# margin percent of the limit on a layer where no diffusion protects the gate yet; pins whose own routes
+# add less than one to the ratio are left to the macro.
+proc macro_input_antennas {margin entries} {
+  set ratios [macro_internal_ratios]
+  set found {}
+  foreach entry $entries {
+    lassign $entry inst_name pin_name master layer cumulative limit
+    if {![dict exists $ratios $master $pin_name]} {
+      continue
+    }
+    set total [expr {$cumulative + [dict get $ratios $master $pin_name]}]
+    if {$cumulative >= 1.0 && $total > $limit * (1.0 - $margin / 100.0) && "$inst_name/$pin_name" ni $found} {
+      utl::info FLW 985 "$inst_name/$pin_name: cumulative ratio [format %.1f $total] on $layer with the\
+        macro's own metal, against $limit."
+      lappend found "$inst_name/$pin_name"
+    }
+  }
   return $found
 }
 
-# a diode on each such input's net at the macro's edge under the pin, legalized while every other cell
-# stays where it is; returns how many were placed
-proc diode_macro_inputs {margin} {
+# cell inputs within margin percent of their limit, those over it being left to repair_antennas. The flow's repair leaves many just under it (on run
+# r16, 18 gates above 95% by check_antennas), and the kit's deck, with a driver counted only from the
+# layer where it joins, read two of them at 200.6 and 203.3 against 200 where check_antennas read 199.9;
+# repair_antennas with a ratio margin did not take them up.
+proc near_limit_gates {margin entries} {
+  set found {}
+  foreach entry $entries {
+    lassign $entry inst_name pin_name master layer cumulative limit
+    if {[string match RM_* $master] || $limit <= 0 || $cumulative <= $limit * (1.0 - $margin / 100.0)
+        || $cumulative > $limit} {
+      continue
+    }
+    if {"$inst_name/$pin_name" ni $found} {
+      lappend found "$inst_name/$pin_name"
+    }
+  }
+  return $found
+}
+
+# a diode beside each such gate, legalized while every other cell stays where it is; returns how many
+proc diode_near_limit_gates {margin entries} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set before [placement_now]
   set count 0
-  foreach name [macro_input_antennas $margin] {
+  set index 0
+  foreach name [near_limit_gates $margin $entries] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 989 "Gate pin $name is not in the database."
+    }
+    while {[$block findInst gatediode_$index] ne "NULL"} {
+      incr index
+    }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $master gatediode_$index]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [[[$iterm getInst] getBBox] yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr count
+  }
+  utl::info FLW 996 "$count diodes beside gates within $margin% of their antenna limit."
+  if {$count > 0} {
+    set locked [lock_placed $before]
+    detailed_placement
+    unlock $locked
+    check_placement -verbose
+  }
+  return $count
+}
+
+# a diode on each such input's net at the macro's edge under the pin, legalized while every other cell
+# stays where it is; returns how many were placed
+proc diode_macro_inputs {margin entries} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set before [placement_now]
+  set count 0
+  foreach name [macro_input_antennas $margin $entries] {
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL"} {
       utl::error FLW 987 "Macro pin $name is not in the database."
