@@ -176,3 +176,23 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 0 (sign-off)
      - 2,364,875 (sign-off)
      - r16-signoff.rst
+   * - release 1.0, make signoff and the release run from a clean checkout
+     - 8e82ebb
+     - SIGNOFF FAIL on the mutant bar alone (make signoff's run: SIGNOFF OPEN, rebuilt and record pass); layout byte for byte that of r16; own layered antenna check fails at 4 gates
+     - +0.055
+     - 0.0
+     - +0.050
+     - 0
+     - 0 (sign-off)
+     - 2,364,875 (sign-off)
+     - release-1.0.rst
+   * - r17 diodes beside gates near their antenna limit
+     - 064abda (ECO on r16's base)
+     - whole sign-off of the ECO's layout: SIGNOFF OPEN, only mutants open; every own check passes
+     - +0.082
+     - 0.0
+     - +0.050
+     - 0
+     - 0 (sign-off)
+     - 2,365,227 (sign-off)
+     - r17-gate-diodes.rst
