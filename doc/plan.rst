@@ -445,6 +445,8 @@ The physical flow then adds 16,796 cells, 43% of the synthesized count, where th
 
 The first three rows add up to the same 39,469 as the synthesis. The planned size is therefore about 39,500 synthesized cells and about 16,800 added in layout, 56,000 in all. This is inside the sign-off configuration's 62,000 cells.
 
+The closure ECO since commit 064abda, which puts a diode beside each gate near its antenna limit, adds 62 cells to the layout of r16 on the same base: 61 antenna diodes and one buffer (``scripts/count_cells.py`` on the layout of r17: 39,645 logic, 12,478 buffers, 996 delay cells, 2,832 ties and 376 antenna diodes, 56,327 in all). The table above was not traced again on that layout.
+
 Targets
 -------
 

@@ -196,3 +196,13 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 0 (sign-off)
      - 2,365,227 (sign-off)
      - r17-gate-diodes.rst
+   * - r18 closing run, make signoff from a clean checkout
+     - eaa842c
+     - whole sign-off: SIGNOFF OPEN, only mutants open (make signoff's run 30 passed, rebuilt and record pass); every own check passes; layout byte for byte that of r17
+     - +0.082
+     - 0.0
+     - +0.050
+     - 0
+     - 0 (sign-off)
+     - 2,365,227 (sign-off)
+     - r18-signoff.rst

@@ -2,44 +2,44 @@
 
 knoll-stx is the stixel extractor of a low-cost stereo camera ECU: a hard block in IHP SG13G2 at 120 MHz that takes the stereo matcher's binned matching costs column by column and returns, for every stixel column, a 64-bit descriptor with the free-space base disparity, the base and top rows and the stixel's cost. The base disparity comes from a dynamic program over columns decided five columns late, and the top row from a one-dimensional program over the column's rows. The block holds eight 512x64 SRAMs as a ring of column slices and one 64x64 SRAM of backpointers.
 
-![routed layout after the closure ECO of run r17: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black](runs/img/r17-eco.png)
+![routed layout after the closure ECO of run r18: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black](runs/img/r18-eco.png)
 
 The block is **not signed off**. Release 1.0 is commit 8e82ebb (runs/release-1.0.rst): from a clean checkout of it, `make signoff` rebuilt every result and its sign-off gave SIGNOFF OPEN with the mutant bar open, and `signoff run signoff/knoll_stx.toml --release` gave SIGNOFF FAIL on the mutant bar alone (30 checks passed). Of the project's own checks on 1.0, the layered antenna check failed at 4 gates. The layout of 1.0 is that of run r16 (runs/r16-signoff.rst).
 
-After 1.0, the closure ECO puts a diode beside every gate within 10% of its antenna limit (commit 064abda). Run r17 (runs/r17-gate-diodes.rst) took r16's routed base through that ECO: its sign-off is SIGNOFF OPEN with the mutant bar as the one open item, every own check passes, and its views are the ones committed now. It was not made by a `make signoff` from a clean checkout.
+After 1.0, the closure ECO puts a diode beside every gate within 10% of its antenna limit (commit 064abda). Run r17 (runs/r17-gate-diodes.rst) took r16's routed base through that ECO: its sign-off is SIGNOFF OPEN with the mutant bar as the one open item, every own check passes, and its views are the ones committed now. Run r18 (runs/r18-signoff.rst), a `make signoff` from a clean checkout of commit eaa842c followed by the sign-off with `--record`, made r17's layout again byte for byte and its views, with the same verdict: SIGNOFF OPEN with only the mutant bar open (30 checks passed in `make signoff`'s run, `rebuilt` and `record` among them), and every own check passing. The `--release` run was not made on it and would fail on the mutant row.
 
 The block is synthesized, placed and routed to GDS at full size, with a clock tree built from the floorplan (a trunk of seven taps along the band, the memories fed a leaf tree early) and the flow's closure ECO. The clock nets above the leaf level stay on Metal4 and Metal5: the tree's cells are placed clear of the Metal4 supply straps, those nets are routed first and alone and held while the other nets are routed, and after the closure ECO any of them that its routes took lower is routed again alone on Metal4 and Metal5. The RTL is frozen at commit bd0fe7b (runs/r05-rtl-freeze.rst), with a die of 4,188.48 x 1,047.06 um (4.386 mm2), a core of 4,168.32 x 986.58 um (4.112 mm2) and a starting utilization of 51.83%.
 
 ## Targets and results
 
-Figures of r16 come from `make signoff`'s steps in a clean clone of commit 443d134 and the sign-off run with `--record` on that build; release 1.0's rebuild gave the same layout and figures. Figures of r17 come from the closure ECO of commit 064abda on r16's base, and the sign-off run with `--record` on it.
+Figures of r16 come from `make signoff`'s steps in a clean clone of commit 443d134 and the sign-off run with `--record` on that build; release 1.0's rebuild gave the same layout and figures. Figures of r17 come from the closure ECO of commit 064abda on r16's base, and the sign-off run with `--record` on it; r18, from a clean checkout of eaa842c, gave the same databases, views and `runs/signoff.csv`, so every r17 figure is also r18's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk setup, slow corner, 5% OCV, 250 ps | 8.33 ns | +0.082 ns after the closure ECO (+0.055 ns on r16 and 1.0) | r17, 064abda |
-| hold, every corner, 50 ps | 0 ns | +0.050 ns at fast, +0.203 ns at slow | r16, r17 |
-| cfg_clk | 25 ns, asynchronous | met (sign-off) | r16, r17 |
-| scan shift | 40 ns | +0.425 ns setup, +0.050 ns hold (+0.117 ns setup on r16) | r17 |
-| port budgets | north 3.3 ns in, 3.7 ns out; south 4.2 ns; register port 11 ns | met, clk port registers within 0.169 ns of their mean at slow (limit 0.5); sign-off's sdc, constrained and exceptions checks pass | r17 |
-| clock tree | clock-pin slew at most 150 ps at typical | 68.1 ps; insertion 1.826 to 2.212 ns and skew 0.386 ns at slow (2.634 to 3.448 and 0.814 with the stock tree of r13) | r17 (`make check-clock-tree`) |
+| clk setup, slow corner, 5% OCV, 250 ps | 8.33 ns | +0.082 ns after the closure ECO (+0.055 ns on r16 and 1.0) | r17 (064abda), r18 (eaa842c) |
+| hold, every corner, 50 ps | 0 ns | +0.050 ns at fast, +0.203 ns at slow | r16, r17, r18 |
+| cfg_clk | 25 ns, asynchronous | met (sign-off) | r16, r17, r18 |
+| scan shift | 40 ns | +0.425 ns setup, +0.050 ns hold (+0.117 ns setup on r16) | r17, r18 |
+| port budgets | north 3.3 ns in, 3.7 ns out; south 4.2 ns; register port 11 ns | met, clk port registers within 0.169 ns of their mean at slow (limit 0.5); sign-off's sdc, constrained and exceptions checks pass | r17, r18 |
+| clock tree | clock-pin slew at most 150 ps at typical | 68.1 ps; insertion 1.826 to 2.212 ns and skew 0.386 ns at slow (2.634 to 3.448 and 0.814 with the stock tree of r13) | r17, r18 (`make check-clock-tree`) |
 | outline | 4:1, 52% starting utilization | 4,188.48 x 1,047.06 um (4.00:1), 51.83% | r02, frozen at r05 |
-| routing | no overflow, no violation | 0 overflow at global route, 1 marker after the flow's route, 0 after the ECO, 0 in the sign-off's router check | r16, r17 |
-| electrical | slew, capacitance and fanout limits | met at every corner; worst SRAM output 54.8 fF against 64 fF at slow (62.2 fF on r16) | r17 |
-| IR drop | 3% per rail | at most 0.095% (1.14 mV, sign-off), 71.1 mW on the workload | r16, r17 |
-| LVS | clean | clean | r16, r17 |
-| DRC | clean | the kit's main rule sets pass (extra sets not run) | r16, r17 |
-| product rules | padding intact, no block shape on reserved Metal5, clock trunks on Metal4 and Metal5, nothing on TopMetal2 | padding intact on 12,275 cells, no shape on the 728 reserved tracks, no clock shape below Metal4 beyond a pin's via stack (2,992 on r14) and none above Metal5, nothing on TopMetal2 | r16, r17 (`make check-rules`, `build/views/knoll_stx_rules.rst`) |
+| routing | no overflow, no violation | 0 overflow at global route, 1 marker after the flow's route, 0 after the ECO, 0 in the sign-off's router check | r16, r17, r18 |
+| electrical | slew, capacitance and fanout limits | met at every corner; worst SRAM output 54.8 fF against 64 fF at slow (62.2 fF on r16) | r17, r18 |
+| IR drop | 3% per rail | at most 0.095% (1.14 mV, sign-off), 71.1 mW on the workload | r16, r17, r18 |
+| LVS | clean | clean | r16, r17, r18 |
+| DRC | clean | the kit's main rule sets pass (extra sets not run) | r16, r17, r18 |
+| product rules | padding intact, no block shape on reserved Metal5, clock trunks on Metal4 and Metal5, nothing on TopMetal2 | padding intact on 12,275 cells, no shape on the 728 reserved tracks, no clock shape below Metal4 beyond a pin's via stack (2,992 on r14) and none above Metal5, nothing on TopMetal2 | r16, r17, r18 (`make check-rules`, `build/views/knoll_stx_rules.rst`) |
 | column period (bench) | at most 520 cycles | 516 cycles mean, 519 longest interval | bench workload, 2da5a7e |
 | latency (bench) | at most 3,740 cycles | 3,196 cycles | bench workload, 2da5a7e |
-| cells as placed | about 31,000 (first estimate); about 56,000 planned at eight lanes (doc/plan.rst, Planned size) | 56,327 routed (39,473 at synthesis without buffers and ties; 56,265 on r16) | r17 |
-| bench coverage | 90% lines and branches | 98.3% lines, 97.4% branches (sign-off) | r16, r17 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20, after a third attempt with runs from a random start state | r14, r16, r17, 1.0 |
-| gate-level bench | every run on both netlists | 24 of 24 | r16, r17 |
-| hand-off views | rebuilt alike | LEF, three Liberty models and two SDCs in `views/` equal those built (`[[rebuilt]]`); 1.0's clean rebuild equalled the views committed with it | r16, 1.0, r17 |
+| cells as placed | about 31,000 (first estimate); about 56,000 planned at eight lanes (doc/plan.rst, Planned size) | 56,327 routed (39,473 at synthesis without buffers and ties; 56,265 on r16) | r17, r18 |
+| bench coverage | 90% lines and branches | 98.3% lines, 97.4% branches (sign-off) | r16, r17, r18 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20, after a third attempt with runs from a random start state | r14, r16, r17, r18, 1.0 |
+| gate-level bench | every run on both netlists | 24 of 24 | r16, r17, r18 |
+| hand-off views | rebuilt alike | LEF, three Liberty models and two SDCs in `views/` equal those built (`[[rebuilt]]`); 1.0's clean rebuild equalled the views committed with it | r16, 1.0, r17, r18 |
 
-What is closed on the layout of r17: setup and hold in both modes at every corner, slew, capacitance and fanout limits, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the function (every bench run passes on the RTL and on both netlists against the reference model, with coverage over 90%), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the four product rules and the committed views. The project's own checks pass on it: the cell counts, the four-state reset check, the product rules, the clock tree by corner and mode, the scan shift through every chain and the layered antenna check.
+What is closed on the layout of r17 and r18 (the same layout, r18 from a clean checkout): setup and hold in both modes at every corner, slew, capacitance and fanout limits, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the function (every bench run passes on the RTL and on both netlists against the reference model, with coverage over 90%), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the four product rules and the committed views. The project's own checks pass on it: the cell counts, the four-state reset check, the product rules, the clock tree by corner and mode, the scan shift through every chain and the layered antenna check.
 
-What is open: the mutant bar (25 of 30 after three attempts; the five survivors change no port under legal stimulus), in `signoff/pending`, and a `make signoff` from a clean checkout of the current commit. On 1.0 (r16's layout) the project's layered antenna check (`make check-antennas`) finds 4 gates on 2 long nets at ratios of 200.6 and 203.3 against 200, which r17's ECO closes. The closure ECO does not hold the tree's nets in its routes, since with them held its third round stopped inside the detailed router on r15b (DRT-0053, not traced); the step after it stands in. The leaf net `clknet_5_26_0_clk_trunk_3_0`, whose cluster straddles the backpointer macro, left a Metal5 landing on a reserved track after the flow's route, which the ECO's route moved off; the tree builder's clusters are not split by the macro's side.
+What is open: the mutant bar (25 of 30 after three attempts; the five survivors change no port under legal stimulus), in `signoff/pending`. On 1.0 (r16's layout) the project's layered antenna check (`make check-antennas`) finds 4 gates on 2 long nets at ratios of 200.6 and 203.3 against 200, which r17's ECO closes. The closure ECO does not hold the tree's nets in its routes, since with them held its third round stopped inside the detailed router on r15b (DRT-0053, not traced); the step after it stands in. The leaf net `clknet_5_26_0_clk_trunk_3_0`, whose cluster straddles the backpointer macro, left a Metal5 landing on a reserved track after the flow's route, which the ECO's route moved off; the tree builder's clusters are not split by the macro's side.
 
 The sign-off's antenna check does not count the SRAMs' own metal between an input pin and its gates, which the macro's LEF gives as a partial metal area. The closure ECO adds that metal when it chooses diodes, and `make check-antennas` runs the kit's antenna deck on the GDS with each layer's protection counted on its own and fails on any marker. It stands in for this part of the antenna check.
 
