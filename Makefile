@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/knoll_stx.toml
 JOBS ?= 8
 
-.PHONY: all bench mutants coverage ci-checks cases model-test early ci signoff clean
+.PHONY: all bench mutants coverage ci-checks cases model-test early ci signoff power-split clean
 
 all: bench
 
@@ -42,7 +42,15 @@ signoff: finish
 	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/knoll_stx || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory power-split || status=1; \
 	exit $$status
+
+# the workload's power by cell kind, from the sign-off's power of each instance
+power-split:
+	mkdir -p build/checks
+	python3 scripts/power_split.py build/signoff/knoll_stx/power/instances.tsv > build/checks/power_split.txt || \
+		{ cat build/checks/power_split.txt; exit 1; }
+	cat build/checks/power_split.txt
 
 # what CI runs on every landing
 ci: model-test ci-checks flow-ci early check-floorplan-bad

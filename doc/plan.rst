@@ -178,6 +178,32 @@ Frame end, abort and stop
 
 When a frame ends, the DP keeps the argmin of the newest column whose data cost has been added. If the group 0 of the next pass has started, it is allowed to finish, and the rest of that pass is abandoned. Otherwise a sweep adds the data cost of the newest complete column ``n``. The flush then decides columns ``n`` down to ``max(0, n - 5)`` from ``a_n``, in at most six steps of one backpointer read each. A sweep never adds a data cost twice, so an abort after the pass of column ``n + 1`` has started gives the same decisions as a frame that ends at ``n``.
 
+DP column queue
+~~~~~~~~~~~~~~~
+
+The DP keeps complete columns whose operation has not started in a queue of two entries. It never holds more than one, and a column never completes in the cycle in which an operation starts. This follows from the bank interlock and does not depend on how the matcher, the egress or software behave.
+
+Column ``s`` takes its first beat only while bank ``s mod 2`` is free (section Column schedule). The ingress marks the bank busy with that beat, and only the end of the DP operation started for column ``s`` or a drop of column ``s`` frees it again. The interlock is the handshake itself, because ``cost_ready`` is low on the first beat of a column while its bank is in use, and a beat is transferred only when ``cost_valid`` and ``cost_ready`` are both high (interface, section Cost ingress).
+
+Let column ``x`` wait at the head of the queue, and let ``T`` be the later of the cycle in which its data cost becomes final and the end of the operation of column ``x - 1``. The operation of ``x`` can start from ``T`` on and waits only for the following:
+
+- a request that the traceback has not yet taken. The traceback takes requests in its idle phase, and a flush of five backpointer reads keeps it busy for 16 cycles, and for one more with each backpointer write that it meets. It does not see ``stx_ready``, since the decision store holds an entry for each ring slot, and no new request can arise before the start, since requests come from a running operation or from a frame end with an empty queue.
+- a frame end, which lasts one cycle. Between the first and the last beat of a column no frame end can occur, because a flagged beat or a stop timeout inside the column drops it.
+
+Column ``x + 1`` uses the bank of ``x - 1``, so its first beat comes after the end of the operation of ``x - 1`` and after the last beat of ``x``, which is at most ``p_a`` cycles before ``T``. Its last beat is at least 511 cycles later. The operation of ``x`` therefore starts within about 20 cycles of the later of ``T`` and the first beat of ``x + 1``, long before ``x + 1`` completes.
+
+The cases that might seem to build a queue all fall under this argument:
+
+- With the matcher at one beat per cycle against a pass of 519 cycles, each column waits at its first beat for the end of the pass that frees its bank, so the DP is at most 8 cycles behind and the queue holds one column.
+- With ``stx_ready`` held low, the height stage stops and the ingress then waits for ring slots (section Back-pressure). Neither the DP nor the traceback waits for the egress.
+- A frame of one or two columns after a long one ends with a sweep of 68 cycles, which starts within about 20 cycles of the first beat of the next frame's first column at the latest. That column completes at least 511 cycles after its first beat, so the next pass starts at least 480 cycles after the sweep.
+- Clearing and setting ``run`` acts only in the ingress, where it ends a frame at a column boundary or drops a column after the stop timeout. A drop frees the bank without a completion.
+- A frame start right behind a flush waits at most the 16 cycles of the flush at the traceback.
+
+The lines of ``rtl/stx_dp.sv`` that handle a second queued column are unreached for this reason. They are the branch of line 158 that writes the tail, the case of a completion and a start in one cycle at lines 169 to 175, and the frame end that marks the tail at line 182. A scratch build of the testbench that printed the queue from inside the DP showed the same in all twelve runs, with at most one queued column, no completion in a start cycle, a start at most one cycle after it could first be taken, at most 16 cycles of wait at the traceback, and at least 512 cycles from a sweep's start to the next pass.
+
+The other lines that the testbench leaves unreached are the lag decision that a frame end turns into a flush while the traceback is busy (``rtl/stx_dp.sv`` line 425), a traceback read that meets a backpointer write (``rtl/stx_traceback.sv`` lines 105 and 123), the default branch of the traceback's phase (line 130), which no state reaches, and the test-mode branch of the reset synchronizer (``rtl/stx_reset_sync.sv`` line 23), which only the scan shift check drives. Whether legal stimulus reaches the first two has not been worked out.
+
 Memories
 --------
 

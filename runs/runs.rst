@@ -206,3 +206,13 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 0 (sign-off)
      - 2,365,227 (sign-off)
      - r18-signoff.rst
+   * - r19 DP column queue and the mutants' fourth attempt
+     - this record's commit
+     - RTL and bench unchanged; no stimulus queues a second DP column (plan, section DP column queue), shown by argument and a scratch monitor over all twelve runs; mutants 25 of 30, 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - r19-dp-queue.rst

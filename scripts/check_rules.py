@@ -35,6 +35,21 @@ def is_fill(master):
     return master.isFiller() or name.startswith("sg13g2_fill") or name.startswith("sg13g2_decap")
 
 
+def unrouted_kind(net):
+    name = net.getName().replace("\\", "")
+    iterms = list(net.getITerms())
+    bterms = list(net.getBTerms())
+    if not iterms and bterms and all(bterm.getIoType() == "INPUT" for bterm in bterms):
+        return ("input ports without a load", name)
+    if len(iterms) == 1 and not bterms and iterms[0].isOutputSignal():
+        master = iterms[0].getInst().getMaster()
+        owner = "macro" if master.isBlock() else "cell"
+        return (f"{owner} outputs without a load ({master.getName()})", name)
+    if not iterms and not bterms:
+        return ("nets without terminals", name)
+    return (f"nets with {len(iterms)} cell and {len(bterms)} port terminals", name)
+
+
 def is_sink(iterm):
     inst_master = iterm.getInst().getMaster()
     if iterm.getMTerm().getSigType() != "CLOCK" or not iterm.isInputSignal():
@@ -256,6 +271,7 @@ def inspect(odb_path, kit, report, bad):
     counted = {"signal": 0, "special": 0, "pin": 0}
     signal_nets = 0
     routed_nets = 0
+    unrouted = []
 
     def look(kind, owner, boxes):
         for layer, x_low, y_low, x_high, y_high in boxes:
@@ -283,6 +299,8 @@ def inspect(odb_path, kit, report, bad):
         shapes = wire_shapes(net)
         if shapes:
             routed_nets += 1
+        else:
+            unrouted.append(unrouted_kind(net))
         for _, _, boxes in shapes:
             look("signal", net.getName(), boxes)
         for boxes in swire_shapes(net):
@@ -356,8 +374,15 @@ def inspect(odb_path, kit, report, bad):
                    "other_loads": sum(entry["other"] for entry in clock_nets.values()), "violations": high_shapes + low_shapes,
                    "excursions": excursions}
     result["d"] = {"violations": top_metal2}
-    result["nets"] = {"signal": signal_nets, "routed": routed_nets}
+    result["nets"] = {"signal": signal_nets, "routed": routed_nets, "unrouted": unrouted}
     Path(report).write_text(json.dumps(result))
+
+
+def unrouted_summary(unrouted):
+    kinds = {}
+    for kind, name in unrouted:
+        kinds.setdefault(kind, []).append(name)
+    return sorted(kinds.items())
 
 
 def write_report(path, odb_path, data, failures):
@@ -381,9 +406,14 @@ def write_report(path, odb_path, data, failures):
     lines = [title, "=" * len(title), "",
              f"Read by ``scripts/check_rules.py`` from ``{Path(odb_path).resolve()}`` "
              f"({Path(odb_path).stat().st_size:,} bytes, md5 ``{digest.hexdigest()}``), with "
-             f"{data['nets']['routed']:,} of {data['nets']['signal']:,} signal nets routed.", "",
-             ".. list-table::", "   :header-rows: 1", "",
-             "   * - Item", "     - Rule", "     - Count", "     - Verdict"]
+             f"{data['nets']['routed']:,} of {data['nets']['signal']:,} signal nets routed.", ""]
+    kinds = unrouted_summary(data["nets"]["unrouted"])
+    if kinds:
+        lines += ["The signal nets without wire are:", ""]
+        lines += [f"- {len(names)} {kind}: {', '.join(f'``{name}``' for name in names)}" for kind, names in kinds]
+        lines += [""]
+    lines += [".. list-table::", "   :header-rows: 1", "",
+              "   * - Item", "     - Rule", "     - Count", "     - Verdict"]
     for item in ITEMS:
         verdict = "fail" if any(line.startswith(f"item {item}:") for line in failures) else "pass"
         lines += [f"   * - {item}", f"     - {RULES[item]}", f"     - {counts[item]}", f"     - {verdict}"]
@@ -446,6 +476,8 @@ def main():
     a, b, c, d = (data[item] for item in ITEMS)
     nets = data["nets"]
     print(f"product rules on {args.odb} ({data['stage']}), {nets['routed']} of {nets['signal']} signal nets routed")
+    for kind, names in unrouted_summary(nets["unrouted"]):
+        print(f"without wire: {len(names)} {kind}: {' '.join(names)}")
     print(f"item a: {a['checked']} cells of {a['masters']} pin-dense masters in {a['rows']} rows, "
           f"{len(a['violations'])} with a neighbour within one site")
     print(f"item b: {b['tracks']} reserved Metal5 tracks every {b['step']:.2f} um ({b['obstructed']} obstructed), "

@@ -32,14 +32,16 @@ Figures of r16 come from `make signoff`'s steps in a clean clone of commit 443d1
 | column period (bench) | at most 520 cycles | 516 cycles mean, 519 longest interval | bench workload, 2da5a7e |
 | latency (bench) | at most 3,740 cycles | 3,196 cycles | bench workload, 2da5a7e |
 | cells as placed | about 31,000 (first estimate); about 56,000 planned at eight lanes (doc/plan.rst, Planned size) | 56,327 routed (39,473 at synthesis without buffers and ties; 56,265 on r16) | r17, r18 |
-| bench coverage | 90% lines and branches | 98.3% lines, 97.4% branches (sign-off) | r16, r17, r18 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20, after a third attempt with runs from a random start state | r14, r16, r17, r18, 1.0 |
+| bench coverage | 90% lines and branches | 98.3% lines, 97.4% branches (sign-off); the unreached lines and why are in doc/plan.rst, section DP column queue | r16, r17, r18, r19 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20, after a fourth attempt (r19: no stimulus queues the second DP column that survivor 0 needs) | r14, r16, r17, r18, 1.0, r19 |
 | gate-level bench | every run on both netlists | 24 of 24 | r16, r17, r18 |
 | hand-off views | rebuilt alike | LEF, three Liberty models and two SDCs in `views/` equal those built (`[[rebuilt]]`); 1.0's clean rebuild equalled the views committed with it | r16, 1.0, r17, r18 |
 
 What is closed on the layout of r17 and r18 (the same layout, r18 from a clean checkout): setup and hold in both modes at every corner, slew, capacitance and fanout limits, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the function (every bench run passes on the RTL and on both netlists against the reference model, with coverage over 90%), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the four product rules and the committed views. The project's own checks pass on it: the cell counts, the four-state reset check, the product rules, the clock tree by corner and mode, the scan shift through every chain and the layered antenna check.
 
-What is open: the mutant bar (25 of 30 after three attempts; the five survivors change no port under legal stimulus), in `signoff/pending`. On 1.0 (r16's layout) the project's layered antenna check (`make check-antennas`) finds 4 gates on 2 long nets at ratios of 200.6 and 203.3 against 200, which r17's ECO closes. The closure ECO does not hold the tree's nets in its routes, since with them held its third round stopped inside the detailed router on r15b (DRT-0053, not traced); the step after it stands in. The leaf net `clknet_5_26_0_clk_trunk_3_0`, whose cluster straddles the backpointer macro, left a Metal5 landing on a reserved track after the flow's route, which the ECO's route moved off; the tree builder's clusters are not split by the macro's side.
+What is open: the mutant bar (25 of 30 after four attempts; the five survivors change no port under legal stimulus, and run r19 showed that no stimulus reaches the DP queue of two columns that survivor 0 would need), in `signoff/pending`. On 1.0 (r16's layout) the project's layered antenna check (`make check-antennas`) finds 4 gates on 2 long nets at ratios of 200.6 and 203.3 against 200, which r17's ECO closes. The closure ECO does not hold the tree's nets in its routes, since with them held its third round stopped inside the detailed router on r15b (DRT-0053, not traced); the step after it stands in. The leaf net `clknet_5_26_0_clk_trunk_3_0`, whose cluster straddles the backpointer macro, left a Metal5 landing on a reserved track after the flow's route, which the ECO's route moved off; the tree builder's clusters are not split by the macro's side.
+
+The timing margin is thin on clk setup and is spent in buffer chains. The figures are those of r18's sign-off. At the slow corner in the functional mode the worst setup slack is +0.082 ns, 1% of the period, and the five worst paths all start at the DP's issue index (`u_dp.data_index`) and end at registers that its 64:1 selects feed (`u_dp.read_distance`, `u_dp.read_state`, `u_accum.data_cost`). Of the worst path's 7.3 ns data path, 5.2 ns are nine placement buffers in a chain, seven of them `sg13g2_buf_1` at up to 0.78 ns slew, fanning the index out to the selects. The rest of the period goes to the logic, 0.25 ns of uncertainty and 0.37 ns of the scan flip-flop's setup time. Hold has +0.050 ns at fast, on direct paths from the accumulator's working bank to its final bank, whose gated clock arrives 0.18 ns later; the hold repair works to a margin of 0.05 ns. The register crossing's one-period bound has +0.425 ns in both modes, on the address decode of the tables' clock-gate enables, again through a chain of `sg13g2_buf_1` (up to 1.30 ns slew). Recovery has +3.22 ns, on paths from `u_clk_reset_sync.stage2` through a similar chain of `sg13g2_buf_1` at up to 0.68 ns slew. Sizing up those chains, or duplicating the index register, is where setup margin can be gained.
 
 The sign-off's antenna check does not count the SRAMs' own metal between an input pin and its gates, which the macro's LEF gives as a partial metal area. The closure ECO adds that metal when it chooses diodes, and `make check-antennas` runs the kit's antenna deck on the GDS with each layer's protection counted on its own and fails on any marker. It stands in for this part of the antenna check.
 
@@ -58,9 +60,10 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow, stage by stage, under `build/flow/`; `make grt` also routes the clock nets above the leaf level first and writes them held (`flow/route_tree_first.tcl`) |
 | `make early` | the early sign-off on the globally placed database |
-| `make signoff` | the flow to GDS (4 threads a stage, `PLACE_CORES` and `FLOW_CORES`, and 8 for the detailed route, `ROUTE_CORES`), the closure ECO (`ECO_CORES`, 8), the hand-off views, the whole sign-off run, which holds the committed views to those just built, and the project's own checks |
+| `make signoff` | the flow to GDS (4 threads a stage, `PLACE_CORES` and `FLOW_CORES`, and 8 for the detailed route, `ROUTE_CORES`), the closure ECO (`ECO_CORES`, 8), the hand-off views, the whole sign-off run, which holds the committed views to those just built, and the project's own checks, then the power by cell kind |
 | `make eco` | the closure ECO on the routed database (`flow/eco_closure.tcl`: antennas, slew, capacitance, setup and hold, then a detailed route bounded at 16 passes, in up to four rounds while timing, antennas or falling router markers call for one, each after the first timed with an extraction made in a session of its own and scaled per corner; then `flow/eco_tree_layers.tcl` routes again on Metal4 and Metal5, alone, the clock nets above the leaf level that the ECO's routes took below Metal4), as the flow variant `eco` or the one that `ECO_VARIANT` names; `ECO_SCRIPT=$PWD/flow/eco_repair.tcl` runs the ECO that made the adopted layout of r07 (sign-off on a variant: `signoff run signoff/knoll_stx.toml -D variant=NAME`) |
 | `make own-checks` | the four-state reset check, the product-rule report, skew and insertion by corner and mode, the cell counts, the scan shift through every chain and the kit's antenna deck on the GDS with each layer's protection counted on its own, each with its bad-input case |
+| `make power-split` | the workload's power from the sign-off's run in `build/signoff/knoll_stx`, by cell kind (`scripts/power_split.py`); `make signoff` runs it last |
 | `make views` | GDS, LEF abstract with the reserved Metal5 tracks open (its pins checked against their sides and layers), a Liberty model per corner, the netlist, SPEF per corner, the SDC of each mode and the product-rule report, under `build/views/`; the LEF, the Liberty models and the SDCs are committed in `views/` |
 
 `build/` is the only place where anything is written.
