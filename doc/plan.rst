@@ -433,13 +433,13 @@ A synthesis of the frozen RTL with the flow's settings (``ABC_AREA = 1``, the sl
 
 The flat synthesis of the flow optimizes across the units' boundaries and gives 39,469 cells without buffers, delay cells and ties in runs r14 and r16, as the sign-off counts them, 3.3% fewer. The DP, with its two state banks and eight lanes, holds nearly half of them.
 
-The physical flow then adds 16,796 cells, 43% of the synthesized count, where the estimate's 31,000 over 25,800 allowed about 20%. The layout of r16 counts them by kind as follows, the clock tree's cells found by tracing from the clock pins through buffers, inverters and clock gates. Fill cells (434,106) are not counted, no tap or decap cell is placed, and the nine SRAMs are counted apart.
+The physical flow then adds 16,858 cells, 43% of the synthesized count, where the estimate's 31,000 over 25,800 allowed about 20%. The layout of r17 and r18 counts them by kind as follows. Fill cells (434,011) are not counted, no tap or decap cell is placed, and the nine SRAMs are counted apart.
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
-     - Cells in r16
+     - Cells in r17 and r18
      - Source
    * - logic
      - 29,978
@@ -451,7 +451,7 @@ The physical flow then adds 16,796 cells, 43% of the synthesized count, where th
      - 404
      - synthesis
    * - repair and port buffers
-     - 9,513
+     - 9,514
      - timing and electrical repair from placement to the closure ECO, and the port buffers
    * - clock tree buffers and inverters
      - 3,138
@@ -463,15 +463,15 @@ The physical flow then adds 16,796 cells, 43% of the synthesized count, where th
      - 998
      - hold repair, 996 delay cells and 2 buffers
    * - antenna diodes
-     - 315
-     - the flow's antenna repair and the closure ECO
+     - 376
+     - the flow's antenna repair and the closure ECO, 61 of them beside gates near their antenna limit
    * - all
-     - 56,265
+     - 56,327
      -
 
 The first three rows add up to the same 39,469 as the synthesis. The planned size is therefore about 39,500 synthesized cells and about 16,800 added in layout, 56,000 in all. This is inside the sign-off configuration's 62,000 cells.
 
-The closure ECO since commit 064abda, which puts a diode beside each gate near its antenna limit, adds 62 cells to the layout of r16 on the same base: 61 antenna diodes and one buffer (``scripts/count_cells.py`` on the layout of r17: 39,645 logic, 12,478 buffers, 996 delay cells, 2,832 ties and 376 antenna diodes, 56,327 in all). The table above was not traced again on that layout.
+The layout of r16 (release 1.0) had 62 cells fewer, 315 antenna diodes and 9,513 repair and port buffers, with the other kinds as above. The closure ECO since commit 064abda, which puts a diode beside each gate near its antenna limit, added 61 antenna diodes and one buffer on the same base. ``scripts/count_cells.py`` on the layout of r17 gives 39,645 logic cells, 12,478 buffers, 996 delay cells, 2,832 ties and 376 antenna diodes, 56,327 in all. The table splits the buffers and the logic cells into the tree's cells, named by the tree steps, and the others, as ``scripts/power_split.py`` does on r18's sign-off, whose 3,138 tree cells equal those that the trace from the clock pins found on r16.
 
 Targets
 -------

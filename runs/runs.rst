@@ -207,7 +207,7 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 2,365,227 (sign-off)
      - r18-signoff.rst
    * - r19 DP column queue and the mutants' fourth attempt
-     - this record's commit
+     - 560985f
      - RTL and bench unchanged; no stimulus queues a second DP column (plan, section DP column queue), shown by argument and a scratch monitor over all twelve runs; mutants 25 of 30, 17 of 20
      -
      -
@@ -216,3 +216,13 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      -
      -
      - r19-dp-queue.rst
+   * - release 1.1, make signoff and the release run from a clean checkout
+     - 560985f
+     - SIGNOFF FAIL on the mutant bar alone (make signoff's run: SIGNOFF OPEN, 30 passed, rebuilt and record pass); every own check passes; layout byte for byte that of r17 and r18
+     - +0.082
+     - 0.0
+     - +0.050
+     - 0
+     - 0 (sign-off)
+     - 2,365,227 (sign-off)
+     - release-1.1.rst

@@ -2,17 +2,21 @@
 
 knoll-stx is the stixel extractor of a low-cost stereo camera ECU: a hard block in IHP SG13G2 at 120 MHz that takes the stereo matcher's binned matching costs column by column and returns, for every stixel column, a 64-bit descriptor with the free-space base disparity, the base and top rows and the stixel's cost. The base disparity comes from a dynamic program over columns decided five columns late, and the top row from a one-dimensional program over the column's rows. The block holds eight 512x64 SRAMs as a ring of column slices and one 64x64 SRAM of backpointers.
 
-![routed layout after the closure ECO of run r18: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black](runs/img/r18-eco.png)
+![routed layout of release 1.1, the closure ECO's database of runs r17 and r18: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black](runs/img/release-1.1-eco.png)
 
-The block is **not signed off**. Release 1.0 is commit 8e82ebb (runs/release-1.0.rst): from a clean checkout of it, `make signoff` rebuilt every result and its sign-off gave SIGNOFF OPEN with the mutant bar open, and `signoff run signoff/knoll_stx.toml --release` gave SIGNOFF FAIL on the mutant bar alone (30 checks passed). Of the project's own checks on 1.0, the layered antenna check failed at 4 gates. The layout of 1.0 is that of run r16 (runs/r16-signoff.rst).
+The block is **not signed off**. Release 1.1 is commit 560985f (runs/release-1.1.rst). From a clean checkout of it with an empty build, `make signoff` rebuilt every result, its sign-off gave SIGNOFF OPEN with only the mutant bar open, and every own check passed. `signoff run signoff/knoll_stx.toml --release` then gave **SIGNOFF FAIL** on the mutant bar alone, with 30 checks passed. The one open row is:
 
-After 1.0, the closure ECO puts a diode beside every gate within 10% of its antenna limit (commit 064abda). Run r17 (runs/r17-gate-diodes.rst) took r16's routed base through that ECO: its sign-off is SIGNOFF OPEN with the mutant bar as the one open item, every own check passes, and its views are the ones committed now. Run r18 (runs/r18-signoff.rst), a `make signoff` from a clean checkout of commit eaa842c followed by the sign-off with `--record`, made r17's layout again byte for byte and its views, with the same verdict: SIGNOFF OPEN with only the mutant bar open (30 checks passed in `make signoff`'s run, `rebuilt` and `record` among them), and every own check passing. The `--release` run was not made on it and would fail on the mutant row.
+| Row | Figure | Bar |
+|---|---|---|
+| `knoll_stx:mutants` | 25 of 30 drawn mutants caught, control logic 17 of 20, after four attempts (r08, r09, r14, r19); the five survivors change no port under legal stimulus | 26 of 30, 14 of 20 in control |
+
+The layout of 1.1 is that of runs r17 and r18 (runs/r17-gate-diodes.rst, runs/r18-signoff.rst), byte for byte: the closure ECO of commit 064abda, which puts a diode beside every gate within 10% of its antenna limit, on r16's routed base. Chip integration should take 1.1. Release 1.0 (commit 8e82ebb, runs/release-1.0.rst) carries r16's layout, on which the project's layered antenna check fails at 4 gates, and its release run also ended in SIGNOFF FAIL on the mutant bar alone.
 
 The block is synthesized, placed and routed to GDS at full size, with a clock tree built from the floorplan (a trunk of seven taps along the band, the memories fed a leaf tree early) and the flow's closure ECO. The clock nets above the leaf level stay on Metal4 and Metal5: the tree's cells are placed clear of the Metal4 supply straps, those nets are routed first and alone and held while the other nets are routed, and after the closure ECO any of them that its routes took lower is routed again alone on Metal4 and Metal5. The RTL is frozen at commit bd0fe7b (runs/r05-rtl-freeze.rst), with a die of 4,188.48 x 1,047.06 um (4.386 mm2), a core of 4,168.32 x 986.58 um (4.112 mm2) and a starting utilization of 51.83%.
 
 ## Targets and results
 
-Figures of r16 come from `make signoff`'s steps in a clean clone of commit 443d134 and the sign-off run with `--record` on that build; release 1.0's rebuild gave the same layout and figures. Figures of r17 come from the closure ECO of commit 064abda on r16's base, and the sign-off run with `--record` on it; r18, from a clean checkout of eaa842c, gave the same databases, views and `runs/signoff.csv`, so every r17 figure is also r18's.
+Figures of r16 come from `make signoff`'s steps in a clean clone of commit 443d134 and the sign-off run with `--record` on that build; release 1.0's rebuild gave the same layout and figures. Figures of r17 come from the closure ECO of commit 064abda on r16's base, and the sign-off run with `--record` on it; r18, from a clean checkout of eaa842c, gave the same databases, views and `runs/signoff.csv`, and release 1.1, from a clean checkout of 560985f, the same databases, views, timing reports and power again, so every r17 figure is also r18's and 1.1's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -33,15 +37,15 @@ Figures of r16 come from `make signoff`'s steps in a clean clone of commit 443d1
 | latency (bench) | at most 3,740 cycles | 3,196 cycles | bench workload, 2da5a7e |
 | cells as placed | about 31,000 (first estimate); about 56,000 planned at eight lanes (doc/plan.rst, Planned size) | 56,327 routed (39,473 at synthesis without buffers and ties; 56,265 on r16) | r17, r18 |
 | bench coverage | 90% lines and branches | 98.3% lines, 97.4% branches (sign-off); the unreached lines and why are in doc/plan.rst, section DP column queue | r16, r17, r18, r19 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20, after a fourth attempt (r19: no stimulus queues the second DP column that survivor 0 needs) | r14, r16, r17, r18, 1.0, r19 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20, after a fourth attempt (r19: no stimulus queues the second DP column that survivor 0 needs) | r14, r16, r17, r18, 1.0, r19, 1.1 |
 | gate-level bench | every run on both netlists | 24 of 24 | r16, r17, r18 |
-| hand-off views | rebuilt alike | LEF, three Liberty models and two SDCs in `views/` equal those built (`[[rebuilt]]`); 1.0's clean rebuild equalled the views committed with it | r16, 1.0, r17, r18 |
+| hand-off views | rebuilt alike | LEF, three Liberty models and two SDCs in `views/` equal those built (`[[rebuilt]]`); the clean rebuilds of 1.0 and 1.1 equalled the views committed with them | r16, 1.0, r17, r18, 1.1 |
 
-What is closed on the layout of r17 and r18 (the same layout, r18 from a clean checkout): setup and hold in both modes at every corner, slew, capacitance and fanout limits, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the function (every bench run passes on the RTL and on both netlists against the reference model, with coverage over 90%), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the four product rules and the committed views. The project's own checks pass on it: the cell counts, the four-state reset check, the product rules, the clock tree by corner and mode, the scan shift through every chain and the layered antenna check.
+What is closed on the layout of r17, r18 and 1.1 (the same layout, r18 and 1.1 from clean checkouts): setup and hold in both modes at every corner, slew, capacitance and fanout limits, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the function (every bench run passes on the RTL and on both netlists against the reference model, with coverage over 90%), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the four product rules and the committed views. The project's own checks pass on it: the cell counts, the four-state reset check, the product rules, the clock tree by corner and mode, the scan shift through every chain and the layered antenna check.
 
-What is open: the mutant bar (25 of 30 after four attempts; the five survivors change no port under legal stimulus, and run r19 showed that no stimulus reaches the DP queue of two columns that survivor 0 would need), in `signoff/pending`. On 1.0 (r16's layout) the project's layered antenna check (`make check-antennas`) finds 4 gates on 2 long nets at ratios of 200.6 and 203.3 against 200, which r17's ECO closes. The closure ECO does not hold the tree's nets in its routes, since with them held its third round stopped inside the detailed router on r15b (DRT-0053, not traced); the step after it stands in. The leaf net `clknet_5_26_0_clk_trunk_3_0`, whose cluster straddles the backpointer macro, left a Metal5 landing on a reserved track after the flow's route, which the ECO's route moved off; the tree builder's clusters are not split by the macro's side.
+What is open: the mutant bar (25 of 30 after four attempts; the five survivors change no port under legal stimulus, and run r19 showed that no stimulus reaches the DP queue of two columns that survivor 0 would need), in `signoff/pending`. On 1.0 (r16's layout) the project's layered antenna check (`make check-antennas`) finds 4 gates on 2 long nets at ratios of 200.6 and 203.3 against 200, which r17's ECO closes in 1.1. The closure ECO does not hold the tree's nets in its routes, since with them held its third round stopped inside the detailed router on r15b (DRT-0053, not traced); the step after it stands in. The leaf net `clknet_5_26_0_clk_trunk_3_0`, whose cluster straddles the backpointer macro, left a Metal5 landing on a reserved track after the flow's route, which the ECO's route moved off; the tree builder's clusters are not split by the macro's side.
 
-The timing margin is thin on clk setup and is spent in buffer chains. The figures are those of r18's sign-off. At the slow corner in the functional mode the worst setup slack is +0.082 ns, 1% of the period, and the five worst paths all start at the DP's issue index (`u_dp.data_index`) and end at registers that its 64:1 selects feed (`u_dp.read_distance`, `u_dp.read_state`, `u_accum.data_cost`). Of the worst path's 7.3 ns data path, 5.2 ns are nine placement buffers in a chain, seven of them `sg13g2_buf_1` at up to 0.78 ns slew, fanning the index out to the selects. The rest of the period goes to the logic, 0.25 ns of uncertainty and 0.37 ns of the scan flip-flop's setup time. Hold has +0.050 ns at fast, on direct paths from the accumulator's working bank to its final bank, whose gated clock arrives 0.18 ns later; the hold repair works to a margin of 0.05 ns. The register crossing's one-period bound has +0.425 ns in both modes, on the address decode of the tables' clock-gate enables, again through a chain of `sg13g2_buf_1` (up to 1.30 ns slew). Recovery has +3.22 ns, on paths from `u_clk_reset_sync.stage2` through a similar chain of `sg13g2_buf_1` at up to 0.68 ns slew. Sizing up those chains, or duplicating the index register, is where setup margin can be gained.
+The timing margin is thin on clk setup and is spent in buffer chains. The figures are those of the sign-off of r18 and of 1.1, whose timing reports are the same (runs/release-1.1.rst gives the paths). At the slow corner in the functional mode the worst setup slack is +0.082 ns, 1% of the period, and the five worst paths all start at the DP's issue index (`u_dp.data_index`) and end at registers that its 64:1 selects feed (`u_dp.read_distance`, `u_dp.read_state`, `u_accum.data_cost`). Of the worst path's 7.3 ns data path, 5.2 ns are nine placement buffers in a chain, seven of them `sg13g2_buf_1` at up to 0.78 ns slew, fanning the index out to the selects. The rest of the period goes to the logic, 0.25 ns of uncertainty and 0.37 ns of the scan flip-flop's setup time. Hold has +0.050 ns at fast, on direct paths from the accumulator's working bank to its final bank, whose gated clock arrives 0.18 ns later; the hold repair works to a margin of 0.05 ns. The register crossing's one-period bound has +0.425 ns in both modes, on the address decode of the tables' clock-gate enables, again through a chain of `sg13g2_buf_1` (up to 1.30 ns slew). Recovery has +3.22 ns, on paths from `u_clk_reset_sync.stage2` through a similar chain of `sg13g2_buf_1` at up to 0.68 ns slew. Sizing up those chains, or duplicating the index register, is where setup margin can be gained.
 
 The sign-off's antenna check does not count the SRAMs' own metal between an input pin and its gates, which the macro's LEF gives as a partial metal area. The closure ECO adds that metal when it chooses diodes, and `make check-antennas` runs the kit's antenna deck on the GDS with each layer's protection counted on its own and fails on any marker. It stands in for this part of the antenna check.
 
