@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/knoll_stx.toml
 JOBS ?= 8
 
-.PHONY: all bench mutants coverage ci-checks cases model-test early ci signoff power-split clean
+.PHONY: all bench mutants coverage ci-checks cases model-test early ci signoff power-split clock-tree-report clean
 
 all: bench
 
@@ -43,6 +43,7 @@ signoff: finish
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/knoll_stx || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory power-split || status=1; \
+	$(MAKE) --no-print-directory clock-tree-report || status=1; \
 	exit $$status
 
 # the workload's power by cell kind, from the sign-off's power of each instance
@@ -51,6 +52,13 @@ power-split:
 	python3 scripts/power_split.py build/signoff/knoll_stx/power/instances.tsv > build/checks/power_split.txt || \
 		{ cat build/checks/power_split.txt; exit 1; }
 	cat build/checks/power_split.txt
+
+# the clock trees by level, with their loads and the workload's power, from the sign-off's layout and power
+clock-tree-report:
+	mkdir -p build/checks
+	rm -f build/signoff/knoll_stx/power/clock_tree.tsv
+	python3 scripts/clock_tree_report.py --out build/checks/clock_tree_report.rst > /dev/null
+	head -30 build/checks/clock_tree_report.rst
 
 # what CI runs on every landing
 ci: model-test ci-checks flow-ci early check-floorplan-bad

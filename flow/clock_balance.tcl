@@ -78,3 +78,94 @@ dict for {name pins} $branches {
   utl::info FLW 906 [format "Branch %s mean %.3f ns after %d stages, median %.3f ns." $name $mean $stage $target]
 }
 utl::info FLW 907 "Clock branches balanced with $added buffers."
+
+# leaf balancing
+# with buffers sized to their loads a level of the builder's trees costs about 0.2 ns at the slow corner,
+# and the builder puts sibling leaves up to a level apart, so that one tree's registers spread by up to
+# 0.3 ns (trial ct3 of run r21). The registers of each clock net whose mean arrival at the slow corner lies
+# more than leaf_window ahead of the latest net's get a delay stage, in rounds, until none is left so
+# early; a stage adds 0.1 to 0.2 ns, less than the window, so that no net overtakes. A leaf buffer that
+# drives registers alone gets the stage in front of it (leaf_master); a cell that also drives buffers gets
+# it between itself and its registers (delay_master, as strong as a leaf), since a stage in front of it
+# would delay its whole subtree.
+set leaf_master $::env(KNOLL_LEAF_DELAY)
+set delay_master $::env(CTS_SINK_BUF)
+set leaf_window $::env(KNOLL_LEAF_WINDOW)
+
+# register clock pins by the tree buffer that drives them, with the mean arrival at the slow corner
+proc leaf_groups {scene} {
+  set groups {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver "NULL"
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend groups [[$driver getInst] getName] [list $pin [dict get $corners $scene]]
+  }
+  return $groups
+}
+
+proc group_mean {members} {
+  set total 0.0
+  foreach member $members {
+    set total [expr {$total + [lindex $member 1]}]
+  }
+  return [expr {$total / [llength $members] * 1e9}]
+}
+
+set leaf_added 0
+for {set round 0} {$round < 6} {incr round} {
+  set groups [leaf_groups $balance_scene]
+  set means {}
+  dict for {name members} $groups {
+    dict set means $name [group_mean $members]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set early {}
+  dict for {name mean} $means {
+    if {$mean < $latest - $leaf_window} {
+      lappend early $name
+    }
+  }
+  utl::info FLW 908 [format "Leaf round %d: %d of %d clock nets' registers more than %.2f ns ahead of the latest at %.3f ns." \
+    $round [llength $early] [dict size $means] $leaf_window $latest]
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach name $early {
+    set inst [[ord::get_db_block] findInst $name]
+    set location [$inst getLocation]
+    set registers [llength [dict get $groups $name]]
+    set loads 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads == $registers} {
+      set master $leaf_master
+      set pins [get_pins $name/A]
+    } else {
+      set master $delay_master
+      set pins {}
+      foreach member [dict get $groups $name] {
+        lappend pins [lindex $member 0]
+      }
+    }
+    insert_buffer -buffer_cell $master -load_pins $pins \
+      -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
+      -buffer_name clkbuf_leaf_delay_$leaf_added -net_name clk_leaf_delay_$leaf_added
+    incr leaf_added
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 909 "Clock leaves balanced with $leaf_added buffers."

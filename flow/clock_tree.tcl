@@ -3,7 +3,13 @@ set ::block [ord::get_db_block]
 set block $::block
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+# masters by load (flow/config.mk; loads as extracted on release 1.1, run r20): the trunk nodes drive 140
+# to 340 fF of trunk wire and pins and keep sg13g2_buf_16; the root drives 78 fF up to the centre node, a
+# tap 62 fF to the roots of its builder trees, and a branch node 150 fF to up to eight branch buffers
+set root_master [[ord::get_db] findMaster $::env(KNOLL_ROOT_MASTER)]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set tap_master [[ord::get_db] findMaster $::env(KNOLL_TAP_MASTER)]
+set node_master [[ord::get_db] findMaster $::env(KNOLL_NODE_MASTER)]
 set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 # trunk geometry
@@ -108,7 +114,7 @@ set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 
 # root beside the pin, driving up through the south gap to the centre node
-set root [place_buffer clkbuf_trunk_root $trunk_master $port_x [expr {[$core yMin] + $row_height}]]
+set root [place_buffer clkbuf_trunk_root $root_master $port_x [expr {[$core yMin] + $row_height}]]
 foreach iterm $sinks {
   $iterm disconnect
 }
@@ -162,7 +168,7 @@ foreach iterm $sinks {
 set tap_nets {}
 foreach tap [lsort -integer [dict keys $tap_sinks]] {
   set x [expr {$core_x + (2 * $tap + 1) * $core_width / (2 * $tap_count)}]
-  set inst [place_buffer clkbuf_trunk_${tap_levels}_$tap $trunk_master $x $trunk_y]
+  set inst [place_buffer clkbuf_trunk_${tap_levels}_$tap $tap_master $x $trunk_y]
   [$inst findITerm A] connect [lindex $feed_nets [expr {$tap / 2}]]
   set net [clock_net clk_trunk_${tap_levels}_$tap]
   [$inst findITerm X] connect $net
@@ -205,7 +211,7 @@ dict for {node members} $branches {
     foreach member $chunk {
       incr total [lindex $member 0]
     }
-    set hub [place_buffer clkbuf_branch_node_${node}_$group $trunk_master [expr {$total / [llength $chunk]}] $trunk_y]
+    set hub [place_buffer clkbuf_branch_node_${node}_$group $node_master [expr {$total / [llength $chunk]}] $trunk_y]
     [$hub findITerm A] connect [lindex $feed_nets $node]
     set hub_net [clock_net clk_branch_node_${node}_$group]
     [$hub findITerm X] connect $hub_net
@@ -239,6 +245,13 @@ lappend leaf_roots [[[$block findBTerm cfg_clk] getNet] getName]
 foreach inst $trunk_insts {
   set_dont_touch [$inst getName]
 }
+# the builder's buffers are sized to their loads (flow/config.mk): with no list it takes sg13g2_buf_16 for
+# every cell, a leaf of eight clock pins too
 set ::env(CTS_ARGS) [list -clk_nets [join $leaf_roots " "] -sink_clustering_enable -repair_clock_nets \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -tree_buf $::env(CTS_TREE_BUF) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUF)]
+if {!$::env(CTS_DUMMY_LOADS)} {
+  lappend ::env(CTS_ARGS) -dont_use_dummy_load
+}
 utl::info FLW 905 "Clock trunk of [llength $trunk_insts] buffers, [llength $tap_nets] taps at y [expr {$trunk_y / $dbu}], [llength $leaf_roots] leaf roots."

@@ -77,7 +77,29 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(KNOLL_FLOW)/kit/padding.tcl
 # clock tree
 export PRE_CTS_TCL = $(KNOLL_FLOW)/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# buffers of the builder's trees, sized to their loads (run r20): a leaf of eight clock pins and 20 to 50 fF
+# of wire takes sg13g2_buf_4 (76 ps of transition at typical at 60 fF, and a quarter of the internal
+# energy of sg13g2_buf_16); the builder's roots drive the longest wires. An sg13g2_buf_4 drives 200 um of
+# Metal4 or Metal5 with its next buffer at under 70 ps, and every repeater adds a level: with repeaters
+# every 100 um the registers' arrivals spread by 0.62 ns at the slow corner, every 200 um by 0.49 ns,
+# before leaf balancing (trials ct2 and ct3 of run r21, placement estimate)
+export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_8
+export CTS_TREE_BUF = sg13g2_buf_4
+export CTS_SINK_BUF = sg13g2_buf_4
+export CTS_DUMMY_LOADS = 0
+# leaf balancing (flow/clock_balance.tcl): a delay buffer in front of each leaf whose registers come more
+# than the window ahead of the latest leaf's at the slow corner
+export KNOLL_LEAF_DELAY = sg13g2_buf_2
+export KNOLL_LEAF_WINDOW = 0.25
+# masters of the trunk's root, taps and branch nodes (flow/clock_tree.tcl)
+export KNOLL_ROOT_MASTER = sg13g2_buf_8
+export KNOLL_TAP_MASTER = sg13g2_buf_8
+export KNOLL_NODE_MASTER = sg13g2_buf_16
+# the clock tree's transition target at the slow corner (flow/clock_leaves.tcl): 0.15 ns there is about
+# 0.10 ns at typical, against the clock-pin limit of 0.15 ns at typical
+export KNOLL_CLOCK_SLEW = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(KNOLL_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

@@ -1,6 +1,7 @@
 # port budgets follow the built tree, so the constraints are read again after balancing and before timing repair
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
+source $::env(KNOLL_FLOW)/clock_leaves.tcl
 source $::env(KNOLL_FLOW)/clock_balance.tcl
 read_sdc $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement

@@ -107,6 +107,18 @@ foreach clock {clk cfg_clk} {
   }
   puts [format "clock %s corner %s mode %s sinks %d insertion min %.3f mean %.3f max %.3f skew %.3f ns, %s" \
     $clock $corner $mode [llength $times] $low $mean $high [expr {$high - $low}] $macro_text]
+  # the slowest clock-pin transition, registers and macros alike
+  set slew 0.0
+  set slew_pin ""
+  dict for {pin corners} [dict get $everything $clock] {
+    set value [get_property [get_pins $pin] slew_max]
+    if {$value > $slew} {
+      set slew $value
+      set slew_pin $pin
+    }
+  }
+  puts [format "slew %s corner %s mode %s clock-pin transition max %.3f ns at %s" $clock $corner $mode $slew \
+    [string map {\\ {}} [get_full_name $slew_pin]]]
   if {$high <= 0.0} {
     puts "FAIL: $clock has no insertion delay at $corner in $mode, so the tree is not propagated"
     incr failures
