@@ -2,6 +2,11 @@ include = "signoff/knoll_stx.limits.toml"
 design = "design.json"
 patience = 4
 
+# the workload's power at typical in func, at most 60.0 mW from release 1.2 (1.1: 71.101 mW)
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
 # the flow's variant: eco, the repair ECO on the routed database, or base, the flow's own result
 [vars]
 variant = "eco"
