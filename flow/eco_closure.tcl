@@ -44,7 +44,9 @@ proc extract_routes {name} {
     utl::info FLW 993 "Worst capacitance: [lindex $worst 0], [lindex $worst 2] pF against [lindex $worst 1]."
     incr misses
   }
-  if {[sta::worst_slack -max] < 0} {
+  # setup counts as missed below the margin that each round repairs to, the release's target of +0.05 ns
+  # at slow: on the tree of run r21 the second round's routes left +0.048 ns, and the ECO stopped there
+  if {[sta::worst_slack -max] < 0.05} {
     incr misses
   }
   if {[sta::worst_slack -min] < 0} {
