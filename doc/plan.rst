@@ -292,11 +292,13 @@ Clock tree
 
 The ``clk`` tree is built by ``flow/clock_tree.tcl`` before the tree builder runs, and finds its objects by query. Its structure follows the band.
 
-- A root buffer (``sg13g2_buf_16``) sits beside the ``clk`` pin in the south gap and drives a Metal4 drop to the centre of the band.
-- The trunk is a binary tree of ``sg13g2_buf_16`` along the band, 62% of the way up from the south row, above the backpointer macro. The centre node feeds nodes at one and three quarters of the core's width, and so on to eight taps at (2k + 1)/16 of the width, 521 um apart. Every tap sees the same buffer count and the same wire length, so the trunk needs no balancing of its own. Its horizontal wires run on Metal5 between the reserved tracks, and its drops on Metal4.
-- Every register and every narrow clock gate is connected to the tap of its eighth of the core. Below each tap the tree builder grows the leaves, in clusters of at most eight sinks (the kit's fanout limit) with buffers at most 100 um apart, and it also grows the tree below each clock gate. The clock gates are part of the tree, with ``scan_en`` on their test enable.
+- A root buffer (``sg13g2_buf_8``, which drives 78 fF) sits beside the ``clk`` pin in the south gap and drives a Metal4 drop to the centre of the band.
+- The trunk is a binary tree along the band, 62% of the way up from the south row, above the backpointer macro. The centre node feeds nodes at one and three quarters of the core's width, and so on to eight taps at (2k + 1)/16 of the width, 521 um apart. Every tap sees the same buffer count and the same wire length, so the trunk needs no balancing of its own. Its horizontal wires run on Metal5 between the reserved tracks, and its drops on Metal4. The trunk nodes, which drive 140 to 340 fF of wire and pins, are ``sg13g2_buf_16``; the taps, which drive 62 fF to the roots of their trees, are ``sg13g2_buf_8`` (loads as extracted on release 1.1, run r20).
+- Every register and every narrow clock gate is connected to the tap of its eighth of the core. Below each tap the tree builder grows the leaves, in clusters of at most eight sinks (the kit's fanout limit) with repeaters at most 200 um apart, and it also grows the tree below each clock gate. The clock gates are part of the tree, with ``scan_en`` on their test enable.
+- The builder's cells are sized to their loads (``flow/config.mk``): ``sg13g2_buf_4`` for the leaves and the levels, ``sg13g2_buf_8`` at the root of each tree, and no dummy loads. A leaf drives at most eight clock pins of about 2.9 fF and 20 to 50 fF of wire, which ``sg13g2_buf_4`` drives with 76 ps of transition at typical, at a quarter of the internal energy of ``sg13g2_buf_16``. Release 1.1's builder, given no buffer list, took ``sg13g2_buf_16`` for every one of its 2,814 buffers and added 248 dummy loads, and that tree drew 22.6 mW of the workload's 71.1 mW (run r20).
 - The nine memory clock pins and the wide clock gates (more than 32 registers: the capture gate of each ring slot, the data gate of each pair and the gates of the final accumulators) are fed from the node above their tap. Each has an ``sg13g2_buf_8`` in front of it, fed through a branch node that serves at most eight of them. A memory thus sees the clock one leaf tree earlier than its registers, which the read path into the capture registers needs (about 1.3 ns of the period remain after the read data) and which also covers the macros' 0.34 to 0.41 ns of input hold at the fast corner. No delay chain is used at the root.
-- After the tree builder, ``flow/clock_balance.tcl`` pads each branch below a tap or a wide gate whose registers arrive more than 80 ps before the median of all registers at the slow corner, with ``sg13g2_buf_8`` at the branch's root. Taps with few registers (the ends of the core) and the wide gates near the core's ends need this.
+- After the tree builder, ``flow/clock_leaves.tcl`` splits each leaf cluster whose registers lie on both sides of a macro: the registers on the far side get a buffer of their own, fed from the same net, or the buffer moves to them when none is left on its side. The builder clusters by distance alone, and one cluster of 1.1 ran from its buffer south of the backpointer macro to five registers north of it across the macro on TopMetal1. The same step sizes up any tree cell whose output transition at the slow corner exceeds 0.15 ns (about 0.10 ns at typical, against the clock-pin limit of 0.15 ns at typical), since the builder's own sizing left a few leaves with long wires on ``sg13g2_buf_4``.
+- ``flow/clock_balance.tcl`` then pads each branch below a tap or a wide gate whose registers arrive more than 80 ps before the median of all registers at the slow corner, with ``sg13g2_buf_8`` at the branch's root. Taps with few registers (the ends of the core) and the wide gates near the core's ends need this. With buffers sized to their loads a level of the builder's tree costs about 0.2 ns at the slow corner, and the builder puts sibling leaves up to a level apart, so that the registers of one tree spread by up to 0.3 ns. The same script therefore gives every clock net whose registers' mean arrival lies more than 0.25 ns ahead of the latest net's a delay stage, in rounds: an ``sg13g2_buf_2`` in front of a leaf buffer that drives registers alone, or an ``sg13g2_buf_4`` between a cell and its registers where the cell also drives buffers.
 - Every net above the leaf level routes on Metal4 and Metal5 only. The global router gives that range to clock nets that drive no register clock pin. It takes a clock gate's clock pin for a register's, so every net above the leaf level is routed again with the range set explicitly (``route_trunks_high`` in ``flow/kit/clock_layers.tcl``).
 - The detailed router reaches a pin from Metal4 straight above it only where no Metal4 supply strap lies over the pin. After the tree is built, each tree cell with a signal pin within 1.2 um of a strap is moved by whole sites, in its row or up to two rows away, to the nearest free spot clear of the straps, and kept there (``tree_cells_off_straps`` in ``flow/clock_routes.tcl``).
 - The nets above the leaf level are detailed-routed first and alone, with the other nets' guides taken away, and are then held as special wiring while the flow routes the other nets, so that those nets' pin access and detours cannot push them down to Metal2 and Metal3 (``flow/route_tree_first.tcl``, run by ``make grt`` in a session of its own, and ``flow/post_detail_route.tcl``). A net that this first route leaves with a router marker is not held, and is routed again with the rest. The closure ECO's routes do not hold them, since its third round stopped inside the router with them held (run r15b), so after the ECO each net above the leaf level that its routes took below Metal4 beyond a pin's via stack is routed again alone, on Metal4 and Metal5, with every other net held (``flow/eco_tree_layers.tcl``).

@@ -136,7 +136,7 @@ for {set round 0} {$round < 6} {incr round} {
       lappend early $name
     }
   }
-  utl::info FLW 908 [format "Leaf round %d: %d of %d clock nets' registers more than %.2f ns ahead of the latest at %.3f ns." \
+  utl::info FLW 928 [format "Leaf round %d: %d of %d clock nets' registers more than %.2f ns ahead of the latest at %.3f ns." \
     $round [llength $early] [dict size $means] $leaf_window $latest]
   if {[llength $early] == 0} {
     break
@@ -168,4 +168,4 @@ for {set round 0} {$round < 6} {incr round} {
   }
   estimate_parasitics -placement
 }
-utl::info FLW 909 "Clock leaves balanced with $leaf_added buffers."
+utl::info FLW 929 "Clock leaves balanced with $leaf_added buffers."

@@ -107,7 +107,7 @@ proc split_leaves {} {
         lassign [dict get $centres $own] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        utl::info FLW 911 "Leaf buffer [$buffer getName] moved to its [llength [dict get $groups $own]] registers on the $own side of [$macro getName]."
+        utl::info FLW 922 "Leaf buffer [$buffer getName] moved to its [llength [dict get $groups $own]] registers on the $own side of [$macro getName]."
         incr moved
       }
       dict for {side members} $groups {
@@ -126,14 +126,14 @@ proc split_leaves {} {
         }
         $new setLocation $x $y
         $new setPlacementStatus PLACED
-        utl::info FLW 912 "Leaf net [$net getName] split at [$macro getName]: [llength $members] registers on the $side side to [$new getName]."
+        utl::info FLW 923 "Leaf net [$net getName] split at [$macro getName]: [llength $members] registers on the $side side to [$new getName]."
         incr split
       }
       break
     }
   }
   global_connect
-  utl::info FLW 910 "Leaf clusters across a macro: $split split, $moved buffers moved."
+  utl::info FLW 924 "Leaf clusters across a macro: $split split, $moved buffers moved."
 }
 
 # The builder sizes its cells by its own characterisation, which can leave a cell on a long leaf wire under
@@ -176,8 +176,76 @@ proc size_tree_cells {target} {
     }
   }
   estimate_parasitics -placement
-  utl::info FLW 913 [format "Tree cells sized to %.3f ns of transition at the slow corner: %d resized." $target $resized]
+  utl::info FLW 925 [format "Tree cells sized to %.3f ns of transition at the slow corner: %d resized." $target $resized]
+}
+
+# The builder places a repeater on a level's wire only every CTS_BUF_DISTANCE, so that levels whose
+# segments are shorter merge into one net: at 200 um the tree of the core's west tap became one net driving
+# 33 leaf buffers and repeaters (trial T6 of run r21), against the kit's fanout limit of eight. Each clock
+# net that drives more than eight tree cells gets its loads split, by halving the longer side of their
+# bounding box until every group has eight at most, each group behind a new buffer of its own at its
+# centroid, fed from the net. The leaf balancing after it takes up the level this adds.
+proc fanout_groups {members} {
+  if {[llength $members] <= 8} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [fanout_groups [lrange $sorted 0 [expr {$half - 1}]]] [fanout_groups [lrange $sorted $half end]]]
+}
+
+proc split_wide_nets {master} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver "NULL"
+    set members {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lassign [pin_centre $iterm] x y
+        lappend members [list $iterm $x $y]
+      }
+    }
+    if {[llength $members] <= 8 || $driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      continue
+    }
+    set groups [fanout_groups $members]
+    foreach group $groups {
+      set total_x 0
+      set total_y 0
+      foreach member $group {
+        incr total_x [lindex $member 1]
+        incr total_y [lindex $member 2]
+      }
+      set new [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_fanout_$added]
+      set new_net [odb::dbNet_create $block clk_fanout_$added]
+      $new_net setSigType CLOCK
+      [$new findITerm A] connect $net
+      [$new findITerm X] connect $new_net
+      foreach member $group {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      $new setLocation [expr {$total_x / [llength $group]}] [expr {$total_y / [llength $group]}]
+      $new setPlacementStatus PLACED
+      incr added
+    }
+    utl::info FLW 926 "Clock net [$net getName] drove [llength $members] cells: split into [llength $groups] groups."
+  }
+  global_connect
+  utl::info FLW 927 "Clock nets over the fanout limit split with $added buffers."
 }
 
 split_leaves
+split_wide_nets $::env(CTS_TREE_BUF)
 size_tree_cells $::env(KNOLL_CLOCK_SLEW)

@@ -78,6 +78,9 @@ proc pin_near_strap {inst straps margin} {
 # made FIRM so that later legalisation leaves it there. The other cells are then legalised around the tree
 # cells. A cell that finds no spot stays and is counted. Returns the number of tree cells still near a strap.
 proc tree_cells_off_straps {margin_um} {
+  # the cells that the tree's steps have just inserted (split, fanout and delay buffers, on top of the cells
+  # they serve) are legalised first, so that every tree cell is judged, and kept, where it will stay
+  detailed_placement
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {round($margin_um * $dbu)}]
@@ -197,18 +200,15 @@ proc tree_cells_off_straps {margin_um} {
       incr stuck
     }
   }
-  # every tree cell stays where it is while the other cells are legalised around the moved ones
-  set kept {}
+  # every tree cell stays where it is while the other cells are legalised around the moved ones, and
+  # afterwards: on run r21 a tree cell left PLACED here was moved under a strap by a later legalisation (a
+  # leaf's delay buffer, its input at 439.5 um under the VDD strap, a Metal4 short in the tree's first route)
   dict for {name inst} $cells {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus FIRM
-      lappend kept $inst
     }
   }
   detailed_placement
-  foreach inst $kept {
-    $inst setPlacementStatus PLACED
-  }
   set near 0
   dict for {name inst} $cells {
     incr near [pin_near_strap $inst $straps $margin]
@@ -347,7 +347,9 @@ proc clear_pin_access {} {
     $points block access points."
 }
 
-# net names in a detailed router report, unescaped
+# net names in a detailed router report, as the database spells them (brackets escaped): unescaped, as up to
+# run r21, a name with brackets found no net, so that its net was held in the tree's first route and not
+# rerouted by the closure ECO
 proc report_net_names {path} {
   set names [dict create]
   if {![file exists $path]} {
@@ -359,7 +361,7 @@ proc report_net_names {path} {
       continue
     }
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      dict set names [string map {\\ {}} $name] 1
+      dict set names $name 1
     }
   }
   close $report

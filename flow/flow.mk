@@ -154,4 +154,8 @@ eco:
 # of their own
 	$(ORFS_ECO) FLOW_VARIANT=$(ECO_VARIANT) KNOLL_PLAN=$(FLOW_BUILD)/plan/base run \
 		RUN_SCRIPT=$(KNOLL_ROOT)/flow/eco_tree_layers.tcl RUN_LOG_NAME_STEM=6_eco_tree
+# the signal nets that the ECO's routes left with router markers are routed again below Metal5, alone, in a
+# session of their own
+	$(ORFS_ECO) FLOW_VARIANT=$(ECO_VARIANT) KNOLL_PLAN=$(FLOW_BUILD)/plan/base run \
+		RUN_SCRIPT=$(KNOLL_ROOT)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=6_eco_markers
 	$(ORFS_ECO) FLOW_VARIANT=$(ECO_VARIANT) KNOLL_PLAN=$(FLOW_BUILD)/plan/base do-6_final.sdc do-6_report do-gds

@@ -226,3 +226,23 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 0 (sign-off)
      - 2,365,227 (sign-off)
      - release-1.1.rst
+   * - r20 where the clock tree's power goes (release 1.1)
+     - 560985f
+     - measurement on 1.1's layout: 680 free-running ``sg13g2_buf_16`` of the builder take 18.2 of the tree's 22.6 mW; 248 dummy loads 1.1 mW; 6,528 of 9,087 registers below 404 clock gates
+     -
+     -
+     -
+     -
+     -
+     -
+     - r20-clock-tree-power.rst
+   * - r21 clock tree sized to its load, six trees from 1.1's placement
+     - 2026e8a
+     - global route (T1 to T5), route to views (T4, T6); the tree 10.54 mW and the workload 58.83 mW by the quick estimate at the tree step (1.1: 22.90 and 71.48), skew 0.260 ns at slow
+     - +0.011 (global route, after repair)
+     -
+     - +0.050 (global route, after repair)
+     - 0
+     -
+     -
+     - r21-clock-tree-trials.rst

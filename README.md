@@ -64,10 +64,11 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow, stage by stage, under `build/flow/`; `make grt` also routes the clock nets above the leaf level first and writes them held (`flow/route_tree_first.tcl`) |
 | `make early` | the early sign-off on the globally placed database |
-| `make signoff` | the flow to GDS (4 threads a stage, `PLACE_CORES` and `FLOW_CORES`, and 8 for the detailed route, `ROUTE_CORES`), the closure ECO (`ECO_CORES`, 8), the hand-off views, the whole sign-off run, which holds the committed views to those just built, and the project's own checks, then the power by cell kind |
+| `make signoff` | the flow to GDS (4 threads a stage, `PLACE_CORES` and `FLOW_CORES`, and 8 for the detailed route, `ROUTE_CORES`), the closure ECO (`ECO_CORES`, 8), the hand-off views, the whole sign-off run, which holds the committed views to those just built, and the project's own checks, then the power by cell kind and the clock tree by level |
 | `make eco` | the closure ECO on the routed database (`flow/eco_closure.tcl`: antennas, slew, capacitance, setup and hold, then a detailed route bounded at 16 passes, in up to four rounds while timing, antennas or falling router markers call for one, each after the first timed with an extraction made in a session of its own and scaled per corner; then `flow/eco_tree_layers.tcl` routes again on Metal4 and Metal5, alone, the clock nets above the leaf level that the ECO's routes took below Metal4), as the flow variant `eco` or the one that `ECO_VARIANT` names; `ECO_SCRIPT=$PWD/flow/eco_repair.tcl` runs the ECO that made the adopted layout of r07 (sign-off on a variant: `signoff run signoff/knoll_stx.toml -D variant=NAME`) |
 | `make own-checks` | the four-state reset check, the product-rule report, skew and insertion by corner and mode, the cell counts, the scan shift through every chain and the kit's antenna deck on the GDS with each layer's protection counted on its own, each with its bad-input case |
 | `make power-split` | the workload's power from the sign-off's run in `build/signoff/knoll_stx`, by cell kind (`scripts/power_split.py`); `make signoff` runs it last |
+| `make clock-tree-report` | the clock trees by level, with each level's masters, loads and workload power, the leaf clusters' fan-out, the clock gates with their registers and enable duty, and the free-running register groups, from the sign-off's layout, extraction, activity and power (`scripts/clock_tree_report.py`, writing `build/checks/clock_tree_report.rst`); `make signoff` runs it after the power split |
 | `make views` | GDS, LEF abstract with the reserved Metal5 tracks open (its pins checked against their sides and layers), a Liberty model per corner, the netlist, SPEF per corner, the SDC of each mode and the product-rule report, under `build/views/`; the LEF, the Liberty models and the SDCs are committed in `views/` |
 
 `build/` is the only place where anything is written.
