@@ -9,7 +9,9 @@
 # Metal2 or Metal3 wire. The flow therefore places the tree cells clear of the straps, routes these nets
 # first and alone, and holds their wires as special wiring while the other nets are routed.
 
-# clock nets whose loads are all tree cells (buffers, inverters, clock gates), with no register or macro
+# clock nets whose loads are all tree cells (buffers, inverters, clock gates), with no register or macro;
+# an antenna diode counts as neither, as in scripts/check_rules.py: on run r21 the closure ECO put one on a
+# tree net, which this took for a sink, so that the ECO's tree step left the net's Metal2 and Metal3 wire
 proc tree_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -23,6 +25,9 @@ proc tree_nets {} {
         continue
       }
       set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq "sg13g2_antennanp"} {
+        continue
+      }
       if {[$master isBlock] || ![regexp {^sg13g2_(buf|inv|clkbuf|clkinv|s?lgcp)} [$master getName]]} {
         incr sinks
       } else {
@@ -75,8 +80,9 @@ proc pin_near_strap {inst straps margin} {
 # Each cell of a tree net with a signal pin within margin_um of a Metal4 strap (the trunk's FIRM buffers too)
 # is moved by whole sites, in its own row or up to four rows away and at most 60 sites along, to the
 # nearest spot inside a row where no signal pin is near a strap and no other tree or fixed cell lies, and
-# made FIRM so that later legalisation leaves it there. The other cells are then legalised around the tree
-# cells. A cell that finds no spot stays and is counted. Returns the number of tree cells still near a strap.
+# made FIRM so that later legalisation leaves it there. Every other tree cell is made FIRM too, and the other
+# cells are then legalised around them. A cell that finds no spot stays and is counted. Returns the number of
+# tree cells still near a strap.
 proc tree_cells_off_straps {margin_um} {
   # the cells that the tree's steps have just inserted (split, fanout and delay buffers, on top of the cells
   # they serve) are legalised first, so that every tree cell is judged, and kept, where it will stay

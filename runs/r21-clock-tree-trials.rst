@@ -62,11 +62,17 @@ The figures in the table are these, at the tree step. "Skew" is the spread of th
      - 59.764
      - 0.270 / 0.195 / 0.177
      - 0.080
-   * - T6 (the flow's tree)
+   * - T6
      - T4 with the root ``sg13g2_buf_8``
      - 10.542
      - 58.826
      - 0.260 / 0.194 / 0.157
+     - 0.094
+   * - T7 (the flow's tree)
+     - T6 with the fixes below: the fanout split, tree cells legalised and kept, router reports' names escaped, and the ECO's marker step
+     - 10.481
+     - 58.764
+     - 0.260 / 0.199 / 0.157
      - 0.094
 
 What each step showed
@@ -95,3 +101,95 @@ The flow's tree
 ---------------
 
 T7 is T6 with the four fixes, from the same placement: ``flow/config.mk`` gives the builder's buffers, the repeater distance, no dummy loads, the trunk's masters, the transition target and the leaf window, ``flow/clock_leaves.tcl`` the split at the macro, the fanout split and the sizing, and ``flow/clock_balance.tcl`` the leaf balancing.
+
+T7 to the sign-off
+------------------
+
+In T7's scratch build (4 threads a stage to the global route, 8 for the detailed route and the ECO, as ``make signoff`` pins them): the tree step, the global route, the first route of the tree, the flow's route, the finish, the sign-off's extraction of the base, ``make eco``, the extraction of the ECO's database, ``make views``, then ``signoff run signoff/knoll_stx.toml -j 8`` and the project's own checks.
+
+- Tree step: no clock net over the fanout of eight; 337 delay stages; 873 of 3,407 tree cells moved off the straps, none left near one. The flow's repair found 81 setup and 76 hold endpoints (76 hold buffers).
+- Global route: no overflow; 95 setup endpoints repaired to +0.013 ns on the global route's estimate, one hold buffer.
+- First route of the tree: all 1,619 nets above the leaf level held, none with a marker (T6: 12 with markers).
+- Flow's route: 2 Metal5 spacing markers against reserved tracks (``clk_branch_u_traceback_u_sram_u_macro`` and ``net23185``), which the ECO's first round freed and rerouted, with none left.
+- Closure ECO: three rounds, setup -0.058, +0.075 and +0.075 ns on its extraction, hold +0.050 to +0.052 ns, 0 router markers after each; its tree step rerouted 7 tree nets on Metal4 and Metal5 with no marker, and the marker step found no signal net to route again.
+
+The sign-off run (make signoff's run, here outside a clean checkout)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  power        4 of 4 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    OPEN  mutants      1 of 2 items passed
+    FAIL  record       14 of 17 items passed
+            fail cell_area_um2: 1.0311e+06, recorded as 1.1139e+06 (within 2.23e+04)
+            fail excepted_endpoints: 25240, recorded as 25234 (within 0.02)
+            fail power_mw: 58.483, recorded as 71.101 (within 1.42)
+    figures: ... cell_area_um2=1.0311e+06 wire_length_um=4.5002e+06 power_mw=58.483 period_ns=8.33
+      setup_slack_ns=0.07766 hold_slack_ns=0.053838 timed_endpoints=54970 exceptions=16 excepted_endpoints=25240
+    SIGNOFF FAIL knoll_stx (not signed off): 29 passed; failed: record; open: mutants; not applicable: frozen, levels, faults
+
+Every other check passed as well (lock, rebuilt against the views of this build, design, size, structure, bench, equiv, crossings, coverage, placement, grid, antenna, parasitics, corners, macros, constrained, exceptions, sdc, gatesim, ir, rtl). ``record`` failed because ``runs/signoff.csv`` held 1.1's figures, which the tree moves. Own checks on this layout, each with its bad-input case refused: ``make check-clock-tree`` (clk skew 0.360 ns at slow, 0.221 ns at typical, 0.149 ns at fast; worst clock-pin transition 0.144, 0.090 and 0.058 ns), ``make check-antennas`` (no marker), the cell counts, the four-state reset check and the scan shift. The product-rule check failed on item c::
+
+    FAIL: item c: clknet_5_29_0_clk_trunk_3_3_regs: wire on Metal2 at (2085.50, 950.36) 2.35 um from its nearest pin
+    FAIL: item c: clknet_5_29_0_clk_trunk_3_3_regs: wire on Metal3 at (2083.58, 950.36) 1.93 um from its nearest pin
+    FAIL: item c: clknet_5_29_0_clk_trunk_3_3_regs: wire on Metal2 at (2077.34, 626.54) 2.39 um from its nearest pin
+    FAIL: item c: clknet_5_29_0_clk_trunk_3_3_regs: via on Metal2 at (2085.45, 950.32) 1.98 um from its nearest pin
+
+The closure ECO had put an antenna diode (``ANTENNA_203``) on that net, which drives four leaf buffers. ``tree_nets`` in ``flow/clock_routes.tcl`` took the diode for a sink, so that the ECO's tree step, which routes again the nets above the leaf level that the ECO's routes took below Metal4, did not see the net; the product-rule check counts a diode as neither, as the sign-off does. No tree net of the flow's own databases (the global route's and the base's final) carries a diode, on T7 or on 1.1, so counting a diode as neither in ``tree_nets`` changes only the ECO's tree step. T7's ECO, views and sign-off are run again with it.
+
+.. image:: img/r21-eco.png
+
+``scripts/layout_picture.py`` drew the picture from T7's ECO database.
+
+Power by cell kind (``make power-split``) on this sign-off run, and the tree by level (``make clock-tree-report``):
+
+.. code-block:: text
+
+
+   power by cell kind from build/signoff/knoll_stx/power/instances.tsv
+   kind                            cells  internal mW  switching mW  leakage mW  total mW   share
+   clock buffers                   3,006        4.800         5.433      0.0018    10.234   17.5%
+   flip-flops                      9,087       18.300         0.946      0.0064    19.252   32.9%
+   SRAMs                               9       15.006         0.027      0.0032    15.037   25.7%
+   other buffers                   9,984        1.371         6.063      0.0017     7.436   12.7%
+   logic                          29,978        2.062         3.692      0.0034     5.757    9.8%
+   clock gates                       404        0.757         0.010      0.0002     0.767    1.3%
+   tie cells, diodes and fill    459,971        0.000         0.000      0.0002     0.000    0.0%
+   total                         512,439                                           58.483
+
+**Tree cells by level**
+
+Loads are the pins that a cell drives and their capacitance at typical; wire is the extracted wire capacitance of its output net; power is the workload's at typical, in mW. A dummy load drives nothing.
+
+============== ===== ========================================== ==== ====== ======= ======== ========= ======
+level          cells masters                                    pins pin fF wire fF internal switching total 
+============== ===== ========================================== ==== ====== ======= ======== ========= ======
+root           1     1 buf_8                                    1.0  17.3   51.8    0.009    0.012     0.021 
+trunk          7     7 buf_16                                   2.6  36.0   123.8   0.124    0.193     0.318 
+tap            7     7 buf_8                                    1.7  14.9   34.8    0.062    0.060     0.122 
+branch node    5     5 buf_16                                   5.8  50.5   94.2    0.089    0.125     0.214 
+branch         29    29 buf_8                                   1.0  5.3    21.2    0.254    0.133     0.386 
+register split 5     5 buf_8                                    1.0  8.7    1.0     0.044    0.008     0.052 
+balance        24    24 buf_8                                   1.0  7.9    1.3     0.209    0.039     0.248 
+free upper     222   85 buf_2, 77 buf_4, 60 buf_8               3.3  13.9   17.4    1.073    1.203     2.276 
+free leaf      519   493 buf_4, 24 buf_8, 2 buf_16              5.5  18.0   17.9    2.441    3.221     5.662 
+gated upper    822   405 buf_8, 236 buf_2, 170 buf_4, 11 buf_16 2.1  15.9   17.4    0.122    0.135     0.257 
+gated leaf     1344  1324 buf_8, 20 buf_4                       4.9  14.5   35.5    0.316    0.256     0.573 
+cfg_clk        21    17 buf_8, 4 buf_4                          4.6  18.1   21.8    0.056    0.048     0.104 
+all            3006                                                                 4.800    5.433     10.234
+============== ===== ========================================== ==== ====== ======= ======== ========= ======
+
+- root: root beside the clock pin
+- trunk: trunk nodes along the band
+- tap: taps, one for each eighth of the core
+
+Below the clock gates the builder took ``sg13g2_buf_8`` for 1,324 of the 1,344 leaves and 405 of the 822 upper cells, its root buffer for each gate's small tree, where ``sg13g2_buf_4`` would serve; at their gates' duty of 0 to 22% these 2,166 cells draw 0.830 mW, and they were not sized down. The 85 ``sg13g2_buf_2`` among the free-running upper cells are the leaf delay stages in front of leaf buffers.
+
+What is left
+------------
+
+T7's ECO, views and sign-off with the diode fix; then release 1.2, which needs ``make signoff`` from a clean checkout of its commit and the release run. The layout of T7 was made in a scratch build from 1.1's placement, not from a clean checkout. ``flow/clock_leaves.tcl`` repeats six lines of net-walking between its leaf split and its fanout split, which ``duplicates`` reports; they were left as run.

@@ -10,6 +10,19 @@ The block is **not signed off**. Release 1.1 is commit 560985f (runs/release-1.1
 |---|---|---|
 | `knoll_stx:mutants` | 25 of 30 drawn mutants caught, control logic 17 of 20, after four attempts (r08, r09, r14, r19); the five survivors change no port under legal stimulus | 26 of 30, 14 of 20 in control |
 
+The clock tree of main is now sized to its load (runs r20 and r21), toward release 1.2. On 1.1 the tree builder, given no buffer list, took `sg13g2_buf_16` for every one of its 2,814 buffers, and the tree drew 22.6 of the workload's 71.1 mW. The builder now takes `sg13g2_buf_4` for its leaves and levels and `sg13g2_buf_8` for its roots, with no dummy loads and repeaters every 200 um, and the flow splits a leaf cluster across the backpointer macro by its sides, splits nets over the fanout of eight, sizes tree cells to 0.15 ns of transition at slow and pads early leaves to within 0.25 ns of the latest. The layout of this tree (run r21, trial T7, from 1.1's placement in a scratch build, through `make signoff`'s steps) gave in its sign-off run:
+
+| Figure | Target | 1.1 | r21 (T7) |
+|---|---|---|---|
+| workload power, typical, func | at most 60.0 mW (goal `power_mw`) | 71.101 mW | **58.483 mW** |
+| clock buffers (`make power-split`) | at most 12.0 mW | 22.597 mW, 3,138 cells | **10.234 mW**, 3,006 cells |
+| clk setup, slow, func | at least +0.05 ns | +0.082 ns | +0.078 ns |
+| hold, fast | at least 0 | +0.050 ns | +0.054 ns |
+| clk skew at slow (`make check-clock-tree`) | at most 0.40 ns | 0.386 ns | 0.360 ns |
+| clock-pin transition at typical | at most 150 ps | 68 ps | 90 ps |
+
+Every check of that run passed but two: the mutant bar, open as on 1.1, and `record`, since `runs/signoff.csv` holds 1.1's cell area, power and excepted endpoints. Of the own checks, all passed and refused their bad inputs but the product rules: the closure ECO put an antenna diode on one clock net above the leaf level, which the flow's tree routines took for a sink, so that the ECO's tree step left 4 shapes of that net on Metal2 and Metal3 (item c). The flow now counts a diode as neither sink nor load, which changes only the ECO's tree step, since no tree net of the flow's own layout carries a diode. The ECO, views and sign-off of T7 are to be made again with it, and the committed views and `runs/signoff.csv` are still 1.1's. **Release 1.2 has not been made**: its `make signoff` from a clean checkout and its release run are still to run, so 1.1 stays the release to take until then, and it stays buildable from its commit.
+
 The layout of 1.1 is that of runs r17 and r18 (runs/r17-gate-diodes.rst, runs/r18-signoff.rst), byte for byte: the closure ECO of commit 064abda, which puts a diode beside every gate within 10% of its antenna limit, on r16's routed base. Chip integration should take 1.1. Release 1.0 (commit 8e82ebb, runs/release-1.0.rst) carries r16's layout, on which the project's layered antenna check fails at 4 gates, and its release run also ended in SIGNOFF FAIL on the mutant bar alone.
 
 The block is synthesized, placed and routed to GDS at full size, with a clock tree built from the floorplan (a trunk of seven taps along the band, the memories fed a leaf tree early) and the flow's closure ECO. The clock nets above the leaf level stay on Metal4 and Metal5: the tree's cells are placed clear of the Metal4 supply straps, those nets are routed first and alone and held while the other nets are routed, and after the closure ECO any of them that its routes took lower is routed again alone on Metal4 and Metal5. The RTL is frozen at commit bd0fe7b (runs/r05-rtl-freeze.rst), with a die of 4,188.48 x 1,047.06 um (4.386 mm2), a core of 4,168.32 x 986.58 um (4.112 mm2) and a starting utilization of 51.83%.
@@ -43,7 +56,7 @@ Figures of r16 come from `make signoff`'s steps in a clean clone of commit 443d1
 
 What is closed on the layout of r17, r18 and 1.1 (the same layout, r18 and 1.1 from clean checkouts): setup and hold in both modes at every corner, slew, capacitance and fanout limits, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the function (every bench run passes on the RTL and on both netlists against the reference model, with coverage over 90%), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the four product rules and the committed views. The project's own checks pass on it: the cell counts, the four-state reset check, the product rules, the clock tree by corner and mode, the scan shift through every chain and the layered antenna check.
 
-What is open: the mutant bar (25 of 30 after four attempts; the five survivors change no port under legal stimulus, and run r19 showed that no stimulus reaches the DP queue of two columns that survivor 0 would need), in `signoff/pending`. On 1.0 (r16's layout) the project's layered antenna check (`make check-antennas`) finds 4 gates on 2 long nets at ratios of 200.6 and 203.3 against 200, which r17's ECO closes in 1.1. The closure ECO does not hold the tree's nets in its routes, since with them held its third round stopped inside the detailed router on r15b (DRT-0053, not traced); the step after it stands in. The leaf net `clknet_5_26_0_clk_trunk_3_0`, whose cluster straddles the backpointer macro, left a Metal5 landing on a reserved track after the flow's route, which the ECO's route moved off; the tree builder's clusters are not split by the macro's side.
+What is open: the mutant bar (25 of 30 after four attempts; the five survivors change no port under legal stimulus, and run r19 showed that no stimulus reaches the DP queue of two columns that survivor 0 would need), in `signoff/pending`. On 1.0 (r16's layout) the project's layered antenna check (`make check-antennas`) finds 4 gates on 2 long nets at ratios of 200.6 and 203.3 against 200, which r17's ECO closes in 1.1. The closure ECO does not hold the tree's nets in its routes, since with them held its third round stopped inside the detailed router on r15b (DRT-0053, not traced); the step after it stands in. On 1.1 the leaf net `clknet_5_26_0_clk_trunk_3_0`, whose cluster straddles the backpointer macro, left a Metal5 landing on a reserved track after the flow's route, which the ECO's route moved off; on main the flow splits such clusters by the macro's sides (`flow/clock_leaves.tcl`, run r21).
 
 The timing margin is thin on clk setup and is spent in buffer chains. The figures are those of the sign-off of r18 and of 1.1, whose timing reports are the same (runs/release-1.1.rst gives the paths). At the slow corner in the functional mode the worst setup slack is +0.082 ns, 1% of the period, and the five worst paths all start at the DP's issue index (`u_dp.data_index`) and end at registers that its 64:1 selects feed (`u_dp.read_distance`, `u_dp.read_state`, `u_accum.data_cost`). Of the worst path's 7.3 ns data path, 5.2 ns are nine placement buffers in a chain, seven of them `sg13g2_buf_1` at up to 0.78 ns slew, fanning the index out to the selects. The rest of the period goes to the logic, 0.25 ns of uncertainty and 0.37 ns of the scan flip-flop's setup time. Hold has +0.050 ns at fast, on direct paths from the accumulator's working bank to its final bank, whose gated clock arrives 0.18 ns later; the hold repair works to a margin of 0.05 ns. The register crossing's one-period bound has +0.425 ns in both modes, on the address decode of the tables' clock-gate enables, again through a chain of `sg13g2_buf_1` (up to 1.30 ns slew). Recovery has +3.22 ns, on paths from `u_clk_reset_sync.stage2` through a similar chain of `sg13g2_buf_1` at up to 0.68 ns slew. Sizing up those chains, or duplicating the index register, is where setup margin can be gained.
 
