@@ -364,7 +364,7 @@ The table compares the routed layouts of runs r13, r14, release 1.1 and r21, eac
      - not recorded
      - not recorded
      - 22.597 mW
-     - 10.234 mW
+     - 10.233 mW
 
 In scan shift the same tree carries both clocks at 40 ns, and the clock gates are held open by ``scan_en``, so the shift paths see the functional tree.
 

@@ -139,7 +139,20 @@ Every other check passed as well (lock, rebuilt against the views of this build,
     FAIL: item c: clknet_5_29_0_clk_trunk_3_3_regs: wire on Metal2 at (2077.34, 626.54) 2.39 um from its nearest pin
     FAIL: item c: clknet_5_29_0_clk_trunk_3_3_regs: via on Metal2 at (2085.45, 950.32) 1.98 um from its nearest pin
 
-The closure ECO had put an antenna diode (``ANTENNA_203``) on that net, which drives four leaf buffers. ``tree_nets`` in ``flow/clock_routes.tcl`` took the diode for a sink, so that the ECO's tree step, which routes again the nets above the leaf level that the ECO's routes took below Metal4, did not see the net; the product-rule check counts a diode as neither, as the sign-off does. No tree net of the flow's own databases (the global route's and the base's final) carries a diode, on T7 or on 1.1, so counting a diode as neither in ``tree_nets`` changes only the ECO's tree step. T7's ECO, views and sign-off are run again with it.
+The closure ECO had put an antenna diode (``ANTENNA_203``) on that net, which drives four leaf buffers. ``tree_nets`` in ``flow/clock_routes.tcl`` took the diode for a sink, so that the ECO's tree step, which routes again the nets above the leaf level that the ECO's routes took below Metal4, did not see the net; the product-rule check counts a diode as neither, as the sign-off does. No tree net of the flow's own databases (the global route's and the base's final) carries a diode, on T7 or on 1.1, so counting a diode as neither in ``tree_nets`` changes only the ECO's tree step. T7's ECO, views and sign-off were run again with it (commit 62906f0), from the base extraction on.
+
+T7 with the diode fix
+~~~~~~~~~~~~~~~~~~~~~
+
+The closure ECO's three rounds repeated the first run's figures (setup -0.058, +0.075 and +0.075 ns, hold +0.050 to +0.052 ns, no router marker); its tree step now found 8 nets above the leaf level with shapes below Metal4, the diode's net among them, and rerouted them on Metal4 and Metal5 with no marker left, and the marker step found no signal net. ``make views`` wrote the views, which are committed, and the sign-off run with ``--record`` renewed ``runs/signoff.csv``::
+
+    OPEN  mutants      1 of 2 items passed, 823 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... cell_area_um2=1.0311e+06 wire_length_um=4.5002e+06 power_mw=58.482 period_ns=8.33
+      setup_slack_ns=0.07763 hold_slack_ns=0.053838 timed_endpoints=54970 exceptions=16 excepted_endpoints=25240
+    SIGNOFF OPEN knoll_stx (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+
+Every other check passed, as in the first run. The product-rule check now passes, item c with 0 shapes beyond a pin's via stack on the 1,619 clock nets above the leaf level, and refused its bad input; the layered antenna check passed with no marker and refused its bad input. The worst clock-pin transition at typical is 89.7 ps, the clk port registers lie within 0.192 ns of their mean at slow, the IR drop is 0.077%, and the shift mode's setup at slow is +0.088 ns (1.1: +0.425 ns). The power by kind and the tree by level above are those of this run.
 
 .. image:: img/r21-eco.png
 
@@ -152,14 +165,14 @@ Power by cell kind (``make power-split``) on this sign-off run, and the tree by 
 
    power by cell kind from build/signoff/knoll_stx/power/instances.tsv
    kind                            cells  internal mW  switching mW  leakage mW  total mW   share
-   clock buffers                   3,006        4.800         5.433      0.0018    10.234   17.5%
+   clock buffers                   3,006        4.800         5.432      0.0018    10.233   17.5%
    flip-flops                      9,087       18.300         0.946      0.0064    19.252   32.9%
    SRAMs                               9       15.006         0.027      0.0032    15.037   25.7%
    other buffers                   9,984        1.371         6.063      0.0017     7.436   12.7%
    logic                          29,978        2.062         3.692      0.0034     5.757    9.8%
    clock gates                       404        0.757         0.010      0.0002     0.767    1.3%
    tie cells, diodes and fill    459,971        0.000         0.000      0.0002     0.000    0.0%
-   total                         512,439                                           58.483
+   total                         512,439                                           58.482
 
 **Tree cells by level**
 
@@ -175,12 +188,12 @@ branch node    5     5 buf_16                                   5.8  50.5   94.2
 branch         29    29 buf_8                                   1.0  5.3    21.2    0.254    0.133     0.386 
 register split 5     5 buf_8                                    1.0  8.7    1.0     0.044    0.008     0.052 
 balance        24    24 buf_8                                   1.0  7.9    1.3     0.209    0.039     0.248 
-free upper     222   85 buf_2, 77 buf_4, 60 buf_8               3.3  13.9   17.4    1.073    1.203     2.276 
+free upper     222   85 buf_2, 77 buf_4, 60 buf_8               3.3  13.9   17.4    1.073    1.202     2.275 
 free leaf      519   493 buf_4, 24 buf_8, 2 buf_16              5.5  18.0   17.9    2.441    3.221     5.662 
 gated upper    822   405 buf_8, 236 buf_2, 170 buf_4, 11 buf_16 2.1  15.9   17.4    0.122    0.135     0.257 
 gated leaf     1344  1324 buf_8, 20 buf_4                       4.9  14.5   35.5    0.316    0.256     0.573 
 cfg_clk        21    17 buf_8, 4 buf_4                          4.6  18.1   21.8    0.056    0.048     0.104 
-all            3006                                                                 4.800    5.433     10.234
+all            3006                                                                 4.800    5.432     10.233
 ============== ===== ========================================== ==== ====== ======= ======== ========= ======
 
 - root: root beside the clock pin
@@ -192,4 +205,4 @@ Below the clock gates the builder took ``sg13g2_buf_8`` for 1,324 of the 1,344 l
 What is left
 ------------
 
-T7's ECO, views and sign-off with the diode fix; then release 1.2, which needs ``make signoff`` from a clean checkout of its commit and the release run. The layout of T7 was made in a scratch build from 1.1's placement, not from a clean checkout. ``flow/clock_leaves.tcl`` repeats six lines of net-walking between its leaf split and its fanout split, which ``duplicates`` reports; they were left as run.
+Release 1.2, which needs ``make signoff`` from a clean checkout of its commit and the release run. The layout of T7 was made in a scratch build from 1.1's placement, not from a clean checkout. ``flow/clock_leaves.tcl`` repeats six lines of net-walking between its leaf split and its fanout split, which ``duplicates`` reports; they were left as run.

@@ -238,11 +238,11 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - r20-clock-tree-power.rst
    * - r21 clock tree sized to its load, six trees from 1.1's placement
      - 2026e8a
-     - global route (T1 to T5), route to views (T4, T6); the tree 10.54 mW and the workload 58.83 mW by the quick estimate at the tree step (1.1: 22.90 and 71.48), skew 0.260 ns at slow
-     - +0.011 (global route, after repair)
-     -
-     - +0.050 (global route, after repair)
+     - seven trees from 1.1's placement, T1 to T5 to the global route, T4 and T6 to the ECO, T7 to the views and a sign-off run with --record: SIGNOFF OPEN with the mutant bar alone; workload 58.482 mW, clock buffers 10.233 mW (1.1: 71.101 and 22.597), skew 0.360 ns at slow
+     - +0.078 (sign-off)
+     - 0.0
+     - +0.054 (sign-off)
      - 0
-     -
-     -
+     - 0 (sign-off)
+     - 2,282,421 (sign-off)
      - r21-clock-tree-trials.rst

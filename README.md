@@ -10,18 +10,18 @@ The block is **not signed off**. Release 1.1 is commit 560985f (runs/release-1.1
 |---|---|---|
 | `knoll_stx:mutants` | 25 of 30 drawn mutants caught, control logic 17 of 20, after four attempts (r08, r09, r14, r19); the five survivors change no port under legal stimulus | 26 of 30, 14 of 20 in control |
 
-The clock tree of main is now sized to its load (runs r20 and r21), toward release 1.2. On 1.1 the tree builder, given no buffer list, took `sg13g2_buf_16` for every one of its 2,814 buffers, and the tree drew 22.6 of the workload's 71.1 mW. The builder now takes `sg13g2_buf_4` for its leaves and levels and `sg13g2_buf_8` for its roots, with no dummy loads and repeaters every 200 um, and the flow splits a leaf cluster across the backpointer macro by its sides, splits nets over the fanout of eight, sizes tree cells to 0.15 ns of transition at slow and pads early leaves to within 0.25 ns of the latest. The layout of this tree (run r21, trial T7, from 1.1's placement in a scratch build, through `make signoff`'s steps) gave in its sign-off run:
+The clock tree of main is now sized to its load (runs r20 and r21), toward release 1.2. On 1.1 the tree builder, given no buffer list, took `sg13g2_buf_16` for every one of its 2,814 buffers, and the tree drew 22.6 of the workload's 71.1 mW. The builder now takes `sg13g2_buf_4` for its leaves and levels and `sg13g2_buf_8` for its roots, with no dummy loads and repeaters every 200 um, and the flow splits a leaf cluster across the backpointer macro by its sides, splits nets over the fanout of eight, sizes tree cells to 0.15 ns of transition at slow and pads early leaves to within 0.25 ns of the latest. The layout of this tree (run r21, trial T7, from 1.1's placement in a scratch build, through `make signoff`'s steps; its views are committed and `runs/signoff.csv` was renewed from its sign-off run with `--record`) gave:
 
 | Figure | Target | 1.1 | r21 (T7) |
 |---|---|---|---|
-| workload power, typical, func | at most 60.0 mW (goal `power_mw`) | 71.101 mW | **58.483 mW** |
-| clock buffers (`make power-split`) | at most 12.0 mW | 22.597 mW, 3,138 cells | **10.234 mW**, 3,006 cells |
+| workload power, typical, func | at most 60.0 mW (goal `power_mw`) | 71.101 mW | **58.482 mW** |
+| clock buffers (`make power-split`) | at most 12.0 mW | 22.597 mW, 3,138 cells | **10.233 mW**, 3,006 cells |
 | clk setup, slow, func | at least +0.05 ns | +0.082 ns | +0.078 ns |
 | hold, fast | at least 0 | +0.050 ns | +0.054 ns |
 | clk skew at slow (`make check-clock-tree`) | at most 0.40 ns | 0.386 ns | 0.360 ns |
 | clock-pin transition at typical | at most 150 ps | 68 ps | 90 ps |
 
-Every check of that run passed but two: the mutant bar, open as on 1.1, and `record`, since `runs/signoff.csv` holds 1.1's cell area, power and excepted endpoints. Of the own checks, all passed and refused their bad inputs but the product rules: the closure ECO put an antenna diode on one clock net above the leaf level, which the flow's tree routines took for a sink, so that the ECO's tree step left 4 shapes of that net on Metal2 and Metal3 (item c). The flow now counts a diode as neither sink nor load, which changes only the ECO's tree step, since no tree net of the flow's own layout carries a diode. The ECO, views and sign-off of T7 are to be made again with it, and the committed views and `runs/signoff.csv` are still 1.1's. **Release 1.2 has not been made**: its `make signoff` from a clean checkout and its release run are still to run, so 1.1 stays the release to take until then, and it stays buildable from its commit.
+Its sign-off run gave SIGNOFF OPEN with only the mutant bar open, as on 1.1; the product rules and the layered antenna check pass on it and refuse their bad inputs. Getting there took four fixes that the figures at the tree step had not shown (runs/r21-clock-tree-trials.rst): nets over the fanout of eight, tree cells legalised under a strap, router reports' names without their escaped brackets, and an antenna diode taken for a sink. **Release 1.2 has not been made**: its `make signoff` from a clean checkout and its release run are still to run, so 1.1 stays the release to take until then, and it stays buildable from its commit, with its own views.
 
 The layout of 1.1 is that of runs r17 and r18 (runs/r17-gate-diodes.rst, runs/r18-signoff.rst), byte for byte: the closure ECO of commit 064abda, which puts a diode beside every gate within 10% of its antenna limit, on r16's routed base. Chip integration should take 1.1. Release 1.0 (commit 8e82ebb, runs/release-1.0.rst) carries r16's layout, on which the project's layered antenna check fails at 4 gates, and its release run also ended in SIGNOFF FAIL on the mutant bar alone.
 
@@ -52,7 +52,7 @@ Figures of r16 come from `make signoff`'s steps in a clean clone of commit 443d1
 | bench coverage | 90% lines and branches | 98.3% lines, 97.4% branches (sign-off); the unreached lines and why are in doc/plan.rst, section DP column queue | r16, r17, r18, r19 |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20, after a fourth attempt (r19: no stimulus queues the second DP column that survivor 0 needs) | r14, r16, r17, r18, 1.0, r19, 1.1 |
 | gate-level bench | every run on both netlists | 24 of 24 | r16, r17, r18 |
-| hand-off views | rebuilt alike | LEF, three Liberty models and two SDCs in `views/` equal those built (`[[rebuilt]]`); the clean rebuilds of 1.0 and 1.1 equalled the views committed with them | r16, 1.0, r17, r18, 1.1 |
+| hand-off views | rebuilt alike | LEF, three Liberty models and two SDCs equal those built (`[[rebuilt]]`); the clean rebuilds of 1.0 and 1.1 equalled the views committed with them. `views/` now holds the views of r21 (T7), which its sign-off run held to those it built; 1.1's are in its commit | r16, 1.0, r17, r18, 1.1, r21 |
 
 What is closed on the layout of r17, r18 and 1.1 (the same layout, r18 and 1.1 from clean checkouts): setup and hold in both modes at every corner, slew, capacitance and fanout limits, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the function (every bench run passes on the RTL and on both netlists against the reference model, with coverage over 90%), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the four product rules and the committed views. The project's own checks pass on it: the cell counts, the four-state reset check, the product rules, the clock tree by corner and mode, the scan shift through every chain and the layered antenna check.
 
