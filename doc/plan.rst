@@ -305,7 +305,7 @@ The ``clk`` tree is built by ``flow/clock_tree.tcl`` before the tree builder run
 
 ``cfg_clk`` has 76 sinks in the south gap and is built by the tree builder alone.
 
-The table compares the routed layouts of runs r13, r14, release 1.1 and r21, each read with the sign-off's extraction. Insertion and skew are those of the register clock pins; power is the tree's clock buffers on the workload at typical (``make power-split``).
+The table compares the routed layouts of runs r13, r14, release 1.1 and release 1.2 (run r21), each read with the sign-off's extraction. Insertion and skew are those of the register clock pins; power is the tree's clock buffers on the workload at typical (``make power-split``).
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ The table compares the routed layouts of runs r13, r14, release 1.1 and r21, eac
      - Stock tree (r13)
      - Trunk tree (r14)
      - Release 1.1
-     - Tree sized to its load (r21)
+     - Tree sized to its load (r21, release 1.2)
    * - clock nets above the leaf level
      - 1,719
      - 1,500

@@ -205,4 +205,4 @@ Below the clock gates the builder took ``sg13g2_buf_8`` for 1,324 of the 1,344 l
 What is left
 ------------
 
-Release 1.2, which needs ``make signoff`` from a clean checkout of its commit and the release run. The layout of T7 was made in a scratch build from 1.1's placement, not from a clean checkout. ``flow/clock_leaves.tcl`` repeats six lines of net-walking between its leaf split and its fanout split, which ``duplicates`` reports; they were left as run.
+Release 1.2, which needs ``make signoff`` from a clean checkout of its commit and the release run. The layout of T7 was made in a scratch build from 1.1's placement, not from a clean checkout. Release 1.2 (commit d158348, runs/release-1.2.rst) has since been made so, and its rebuild gave T7's databases, views, timing reports and power byte for byte. ``flow/clock_leaves.tcl`` repeats six lines of net-walking between its leaf split and its fanout split, which ``duplicates`` reports; they were left as run.

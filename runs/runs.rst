@@ -246,3 +246,13 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 0 (sign-off)
      - 2,282,421 (sign-off)
      - r21-clock-tree-trials.rst
+   * - release 1.2, make signoff and the release run from a clean checkout
+     - d158348
+     - SIGNOFF FAIL on the mutant bar alone (make signoff's run: SIGNOFF OPEN, 30 passed, rebuilt and record pass); every own check passes; layout byte for byte that of r21's T7; workload 58.482 mW, clock buffers 10.233 mW
+     - +0.078
+     - 0.0
+     - +0.054
+     - 0
+     - 0 (sign-off)
+     - 2,282,421 (sign-off)
+     - release-1.2.rst

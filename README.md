@@ -2,63 +2,62 @@
 
 knoll-stx is the stixel extractor of a low-cost stereo camera ECU: a hard block in IHP SG13G2 at 120 MHz that takes the stereo matcher's binned matching costs column by column and returns, for every stixel column, a 64-bit descriptor with the free-space base disparity, the base and top rows and the stixel's cost. The base disparity comes from a dynamic program over columns decided five columns late, and the top row from a one-dimensional program over the column's rows. The block holds eight 512x64 SRAMs as a ring of column slices and one 64x64 SRAM of backpointers.
 
-![routed layout of release 1.1, the closure ECO's database of runs r17 and r18: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black](runs/img/release-1.1-eco.png)
+![routed layout of release 1.2, the closure ECO's database of its clean rebuild, equal to run r21's T7: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black](runs/img/release-1.2-eco.png)
 
-The block is **not signed off**. Release 1.1 is commit 560985f (runs/release-1.1.rst). From a clean checkout of it with an empty build, `make signoff` rebuilt every result, its sign-off gave SIGNOFF OPEN with only the mutant bar open, and every own check passed. `signoff run signoff/knoll_stx.toml --release` then gave **SIGNOFF FAIL** on the mutant bar alone, with 30 checks passed. The one open row is:
+The block is **not signed off**. Release 1.2 is commit d158348 (runs/release-1.2.rst). From a clean checkout of it with an empty build, `make signoff` rebuilt every result, its sign-off gave SIGNOFF OPEN with only the mutant bar open, and every own check passed. `signoff run signoff/knoll_stx.toml --release` then gave **SIGNOFF FAIL** on the mutant bar alone, with 30 checks passed, among them the goal of at most 60.0 mW on the workload. The one open row is:
 
 | Row | Figure | Bar |
 |---|---|---|
 | `knoll_stx:mutants` | 25 of 30 drawn mutants caught, control logic 17 of 20, after four attempts (r08, r09, r14, r19); the five survivors change no port under legal stimulus | 26 of 30, 14 of 20 in control |
 
-The clock tree of main is now sized to its load (runs r20 and r21), toward release 1.2. On 1.1 the tree builder, given no buffer list, took `sg13g2_buf_16` for every one of its 2,814 buffers, and the tree drew 22.6 of the workload's 71.1 mW. The builder now takes `sg13g2_buf_4` for its leaves and levels and `sg13g2_buf_8` for its roots, with no dummy loads and repeaters every 200 um, and the flow splits a leaf cluster across the backpointer macro by its sides, splits nets over the fanout of eight, sizes tree cells to 0.15 ns of transition at slow and pads early leaves to within 0.25 ns of the latest. The layout of this tree (run r21, trial T7, from 1.1's placement in a scratch build, through `make signoff`'s steps; its views are committed and `runs/signoff.csv` was renewed from its sign-off run with `--record`) gave:
+Release 1.2 sizes the clock tree to its load (runs r20 and r21). On 1.1 the tree builder, given no buffer list, took `sg13g2_buf_16` for every one of its 2,814 buffers, and the tree drew 22.6 of the workload's 71.1 mW. The builder now takes `sg13g2_buf_4` for its leaves and levels and `sg13g2_buf_8` for its roots, with no dummy loads and repeaters every 200 um, and the flow splits a leaf cluster across the backpointer macro by its sides, splits nets over the fanout of eight, sizes tree cells to 0.15 ns of transition at slow and pads early leaves to within 0.25 ns of the latest. The clean rebuild of 1.2 gave run r21's trial T7 byte for byte, from the placement (which is 1.1's) to the ECO's database, the views, the timing reports and the power:
 
-| Figure | Target | 1.1 | r21 (T7) |
+| Figure | Target | 1.1 (560985f) | 1.2 (d158348) |
 |---|---|---|---|
 | workload power, typical, func | at most 60.0 mW (goal `power_mw`) | 71.101 mW | **58.482 mW** |
 | clock buffers (`make power-split`) | at most 12.0 mW | 22.597 mW, 3,138 cells | **10.233 mW**, 3,006 cells |
 | clk setup, slow, func | at least +0.05 ns | +0.082 ns | +0.078 ns |
 | hold, fast | at least 0 | +0.050 ns | +0.054 ns |
 | clk skew at slow (`make check-clock-tree`) | at most 0.40 ns | 0.386 ns | 0.360 ns |
-| clock-pin transition at typical | at most 150 ps | 68 ps | 90 ps |
+| clock-pin transition at typical | at most 150 ps | 68.1 ps | 89.7 ps |
+| release run | | SIGNOFF FAIL, mutants alone, 30 passed | SIGNOFF FAIL, mutants alone, 30 passed |
 
-Its sign-off run gave SIGNOFF OPEN with only the mutant bar open, as on 1.1; the product rules and the layered antenna check pass on it and refuse their bad inputs. Getting there took four fixes that the figures at the tree step had not shown (runs/r21-clock-tree-trials.rst): nets over the fanout of eight, tree cells legalised under a strap, router reports' names without their escaped brackets, and an antenna diode taken for a sink. **Release 1.2 has not been made**: its `make signoff` from a clean checkout and its release run are still to run, so 1.1 stays the release to take until then, and it stays buildable from its commit, with its own views.
-
-The layout of 1.1 is that of runs r17 and r18 (runs/r17-gate-diodes.rst, runs/r18-signoff.rst), byte for byte: the closure ECO of commit 064abda, which puts a diode beside every gate within 10% of its antenna limit, on r16's routed base. Chip integration should take 1.1. Release 1.0 (commit 8e82ebb, runs/release-1.0.rst) carries r16's layout, on which the project's layered antenna check fails at 4 gates, and its release run also ended in SIGNOFF FAIL on the mutant bar alone.
-
+Getting there took four fixes that the figures at the tree step had not shown (runs/r21-clock-tree-trials.rst): nets over the fanout of eight, tree cells legalised under a strap, router reports' names without their escaped brackets, and an antenna diode taken for a sink. Chip integration should take 1.2. Release 1.1 (commit 560985f, runs/release-1.1.rst, the layout of runs r17 and r18) stays the fallback: it is buildable from its commit with its own views, and its release run also ended in SIGNOFF FAIL on the mutant bar alone. Release 1.0 (commit 8e82ebb, runs/release-1.0.rst) carries r16's layout, on which the project's layered antenna check fails at 4 gates.
 The block is synthesized, placed and routed to GDS at full size, with a clock tree built from the floorplan (a trunk of seven taps along the band, the memories fed a leaf tree early) and the flow's closure ECO. The clock nets above the leaf level stay on Metal4 and Metal5: the tree's cells are placed clear of the Metal4 supply straps, those nets are routed first and alone and held while the other nets are routed, and after the closure ECO any of them that its routes took lower is routed again alone on Metal4 and Metal5. The RTL is frozen at commit bd0fe7b (runs/r05-rtl-freeze.rst), with a die of 4,188.48 x 1,047.06 um (4.386 mm2), a core of 4,168.32 x 986.58 um (4.112 mm2) and a starting utilization of 51.83%.
 
 ## Targets and results
 
-Figures of r16 come from `make signoff`'s steps in a clean clone of commit 443d134 and the sign-off run with `--record` on that build; release 1.0's rebuild gave the same layout and figures. Figures of r17 come from the closure ECO of commit 064abda on r16's base, and the sign-off run with `--record` on it; r18, from a clean checkout of eaa842c, gave the same databases, views and `runs/signoff.csv`, and release 1.1, from a clean checkout of 560985f, the same databases, views, timing reports and power again, so every r17 figure is also r18's and 1.1's.
+Figures of 1.2 come from `make signoff` in a clean clone of commit d158348 and the release run on that build (runs/release-1.2.rst); they equal those of run r21's T7, whose sign-off run with `--record` wrote `runs/signoff.csv`. Figures of 1.1 come from runs r17 and r18 and its own clean rebuild (runs/release-1.1.rst).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured on 1.2 | Run, commit |
 |---|---|---|---|
-| clk setup, slow corner, 5% OCV, 250 ps | 8.33 ns | +0.082 ns after the closure ECO (+0.055 ns on r16 and 1.0) | r17 (064abda), r18 (eaa842c) |
-| hold, every corner, 50 ps | 0 ns | +0.050 ns at fast, +0.203 ns at slow | r16, r17, r18 |
-| cfg_clk | 25 ns, asynchronous | met (sign-off) | r16, r17, r18 |
-| scan shift | 40 ns | +0.425 ns setup, +0.050 ns hold (+0.117 ns setup on r16) | r17, r18 |
-| port budgets | north 3.3 ns in, 3.7 ns out; south 4.2 ns; register port 11 ns | met, clk port registers within 0.169 ns of their mean at slow (limit 0.5); sign-off's sdc, constrained and exceptions checks pass | r17, r18 |
-| clock tree | clock-pin slew at most 150 ps at typical | 68.1 ps; insertion 1.826 to 2.212 ns and skew 0.386 ns at slow (2.634 to 3.448 and 0.814 with the stock tree of r13) | r17, r18 (`make check-clock-tree`) |
+| clk setup, slow corner, 5% OCV, 250 ps | 8.33 ns | +0.078 ns after the closure ECO (1.1: +0.082 ns) | r21, 1.2 (d158348) |
+| hold, every corner, 50 ps | 0 ns | +0.054 ns at fast, +0.183 ns at slow | r21, 1.2 |
+| cfg_clk | 25 ns, asynchronous | met (sign-off) | r21, 1.2 |
+| scan shift | 40 ns | +0.088 ns setup, on the register crossing's one-period bound, which is timed in both modes (1.1: +0.425 ns), +0.054 ns hold | r21, 1.2 |
+| port budgets | north 3.3 ns in, 3.7 ns out; south 4.2 ns; register port 11 ns | met, clk port registers within 0.192 ns of their mean at slow (limit 0.5); sign-off's sdc, constrained and exceptions checks pass | r21, 1.2 |
+| clock tree | clock-pin slew at most 150 ps at typical | 89.7 ps; insertion 1.881 to 2.241 ns and skew 0.360 ns at slow (1.1: 68.1 ps and 0.386 ns; the stock tree of r13: skew 0.814 ns) | r21, 1.2 (`make check-clock-tree`) |
+| workload power | none in the specification; release 1.2's targets: at most 60.0 mW (goal `power_mw`), clock buffers at most 12.0 mW | 58.482 mW, clock buffers 10.233 mW (1.1: 71.101 and 22.597 mW) | r21, 1.2 (`make power-split`) |
 | outline | 4:1, 52% starting utilization | 4,188.48 x 1,047.06 um (4.00:1), 51.83% | r02, frozen at r05 |
-| routing | no overflow, no violation | 0 overflow at global route, 1 marker after the flow's route, 0 after the ECO, 0 in the sign-off's router check | r16, r17, r18 |
-| electrical | slew, capacitance and fanout limits | met at every corner; worst SRAM output 54.8 fF against 64 fF at slow (62.2 fF on r16) | r17, r18 |
-| IR drop | 3% per rail | at most 0.095% (1.14 mV, sign-off), 71.1 mW on the workload | r16, r17, r18 |
-| LVS | clean | clean | r16, r17, r18 |
-| DRC | clean | the kit's main rule sets pass (extra sets not run) | r16, r17, r18 |
-| product rules | padding intact, no block shape on reserved Metal5, clock trunks on Metal4 and Metal5, nothing on TopMetal2 | padding intact on 12,275 cells, no shape on the 728 reserved tracks, no clock shape below Metal4 beyond a pin's via stack (2,992 on r14) and none above Metal5, nothing on TopMetal2 | r16, r17, r18 (`make check-rules`, `build/views/knoll_stx_rules.rst`) |
+| routing | no overflow, no violation | 0 overflow at global route, 2 markers after the flow's route, 0 after the ECO, 0 in the sign-off's router check | r21, 1.2 |
+| electrical | slew, capacitance and fanout limits | met at every corner; worst SRAM output 58.3 fF against 64 fF at slow (1.1: 54.8 fF) | r21, 1.2 |
+| IR drop | 3% per rail | at most 0.077% (0.93 mV, sign-off) | r21, 1.2 |
+| LVS | clean | clean | r21, 1.2 |
+| DRC | clean | the kit's main rule sets pass (extra sets not run) | r21, 1.2 |
+| product rules | padding intact, no block shape on reserved Metal5, clock trunks on Metal4 and Metal5, nothing on TopMetal2 | padding intact on 12,275 cells, no shape on the 728 reserved tracks, no clock shape below Metal4 beyond a pin's via stack on the 1,619 nets above the leaf level (2,992 shapes on r14) and none above Metal5, nothing on TopMetal2 | r21, 1.2 (`make check-rules`, `build/views/knoll_stx_rules.rst`) |
 | column period (bench) | at most 520 cycles | 516 cycles mean, 519 longest interval | bench workload, 2da5a7e |
 | latency (bench) | at most 3,740 cycles | 3,196 cycles | bench workload, 2da5a7e |
-| cells as placed | about 31,000 (first estimate); about 56,000 planned at eight lanes (doc/plan.rst, Planned size) | 56,327 routed (39,473 at synthesis without buffers and ties; 56,265 on r16) | r17, r18 |
-| bench coverage | 90% lines and branches | 98.3% lines, 97.4% branches (sign-off); the unreached lines and why are in doc/plan.rst, section DP column queue | r16, r17, r18, r19 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20, after a fourth attempt (r19: no stimulus queues the second DP column that survivor 0 needs) | r14, r16, r17, r18, 1.0, r19, 1.1 |
-| gate-level bench | every run on both netlists | 24 of 24 | r16, r17, r18 |
-| hand-off views | rebuilt alike | LEF, three Liberty models and two SDCs equal those built (`[[rebuilt]]`); the clean rebuilds of 1.0 and 1.1 equalled the views committed with them. `views/` now holds the views of r21 (T7), which its sign-off run held to those it built; 1.1's are in its commit | r16, 1.0, r17, r18, 1.1, r21 |
+| cells as placed | about 31,000 (first estimate); about 56,000 planned at eight lanes (doc/plan.rst, Planned size) | 55,642 routed (39,473 at synthesis without buffers and ties; 56,327 on 1.1) | r21, 1.2 |
+| bench coverage | 90% lines and branches | 98.3% lines, 97.4% branches (sign-off); the unreached lines and why are in doc/plan.rst, section DP column queue | r16 to r19, r21, 1.2 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20, after a fourth attempt (r19: no stimulus queues the second DP column that survivor 0 needs) | r14, r16 to r19, 1.0 to 1.2 |
+| gate-level bench | every run on both netlists | 24 of 24 | r21, 1.2 |
+| hand-off views | rebuilt alike | LEF, three Liberty models and two SDCs equal those built (`[[rebuilt]]`); the clean rebuilds of 1.0, 1.1 and 1.2 equalled the views committed with them, and `views/` holds 1.2's | 1.0, 1.1, r21, 1.2 |
 
-What is closed on the layout of r17, r18 and 1.1 (the same layout, r18 and 1.1 from clean checkouts): setup and hold in both modes at every corner, slew, capacitance and fanout limits, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the function (every bench run passes on the RTL and on both netlists against the reference model, with coverage over 90%), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the four product rules and the committed views. The project's own checks pass on it: the cell counts, the four-state reset check, the product rules, the clock tree by corner and mode, the scan shift through every chain and the layered antenna check.
+What is closed on the layout of 1.2 (r21's T7, rebuilt from a clean checkout): setup and hold in both modes at every corner, slew, capacitance and fanout limits, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the workload's power goal, the function (every bench run passes on the RTL and on both netlists against the reference model, with coverage over 90%), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the four product rules and the committed views. The project's own checks pass on it: the cell counts, the four-state reset check, the product rules, the clock tree by corner and mode, the scan shift through every chain and the layered antenna check.
 
-What is open: the mutant bar (25 of 30 after four attempts; the five survivors change no port under legal stimulus, and run r19 showed that no stimulus reaches the DP queue of two columns that survivor 0 would need), in `signoff/pending`. On 1.0 (r16's layout) the project's layered antenna check (`make check-antennas`) finds 4 gates on 2 long nets at ratios of 200.6 and 203.3 against 200, which r17's ECO closes in 1.1. The closure ECO does not hold the tree's nets in its routes, since with them held its third round stopped inside the detailed router on r15b (DRT-0053, not traced); the step after it stands in. On 1.1 the leaf net `clknet_5_26_0_clk_trunk_3_0`, whose cluster straddles the backpointer macro, left a Metal5 landing on a reserved track after the flow's route, which the ECO's route moved off; on main the flow splits such clusters by the macro's sides (`flow/clock_leaves.tcl`, run r21).
+What is open: the mutant bar (25 of 30 after four attempts; the five survivors change no port under legal stimulus, and run r19 showed that no stimulus reaches the DP queue of two columns that survivor 0 would need), in `signoff/pending`. The closure ECO does not hold the tree's nets in its routes, since with them held its third round stopped inside the detailed router on r15b (DRT-0053, not traced); the step after it stands in. On 1.0 (r16's layout) the project's layered antenna check finds 4 gates at ratios of 200.6 and 203.3 against 200, which 1.1 and 1.2 close.
 
-The timing margin is thin on clk setup and is spent in buffer chains. The figures are those of the sign-off of r18 and of 1.1, whose timing reports are the same (runs/release-1.1.rst gives the paths). At the slow corner in the functional mode the worst setup slack is +0.082 ns, 1% of the period, and the five worst paths all start at the DP's issue index (`u_dp.data_index`) and end at registers that its 64:1 selects feed (`u_dp.read_distance`, `u_dp.read_state`, `u_accum.data_cost`). Of the worst path's 7.3 ns data path, 5.2 ns are nine placement buffers in a chain, seven of them `sg13g2_buf_1` at up to 0.78 ns slew, fanning the index out to the selects. The rest of the period goes to the logic, 0.25 ns of uncertainty and 0.37 ns of the scan flip-flop's setup time. Hold has +0.050 ns at fast, on direct paths from the accumulator's working bank to its final bank, whose gated clock arrives 0.18 ns later; the hold repair works to a margin of 0.05 ns. The register crossing's one-period bound has +0.425 ns in both modes, on the address decode of the tables' clock-gate enables, again through a chain of `sg13g2_buf_1` (up to 1.30 ns slew). Recovery has +3.22 ns, on paths from `u_clk_reset_sync.stage2` through a similar chain of `sg13g2_buf_1` at up to 0.68 ns slew. Sizing up those chains, or duplicating the index register, is where setup margin can be gained.
+The timing margin is thin on clk setup and is spent in buffer chains (runs/release-1.2.rst gives the paths). At the slow corner in the functional mode the worst setup slack is +0.078 ns, 1% of the period, and the worst paths start at the DP's issue index (`u_dp.data_index`) and end at registers that its 64:1 selects feed (`u_dp.read_distance`, `u_dp.read_state`). On the worst, 4.9 ns of its 6.8 ns data path are thirteen placement buffers in a chain, six of them `sg13g2_buf_1`, fanning the index out to the selects, and the launch clock arrives 0.27 ns after the capture clock through a leaf delay stage of the tree's balancing. Hold has +0.054 ns at fast, on a scan connection into the ring's gated data registers, whose clock arrives 0.19 ns later; the hold repair works to a margin of 0.05 ns. The register crossing's one-period bound has +0.088 ns in both modes (1.1: +0.425 ns), on the register port's read select, where the closure ECO put an `sg13g2_buf_1` long-wire buffer on a 218 fF net (1.38 ns slew) that 1.1's ECO had given an `sg13g2_buf_2`. Recovery has +3.24 ns, on paths from `u_clk_reset_sync.stage2` through a chain of `sg13g2_buf_1` at up to 0.69 ns slew. Sizing up those chains, or duplicating the index register, is where setup margin can be gained.
 
 The sign-off's antenna check does not count the SRAMs' own metal between an input pin and its gates, which the macro's LEF gives as a partial metal area. The closure ECO adds that metal when it chooses diodes, and `make check-antennas` runs the kit's antenna deck on the GDS with each layer's protection counted on its own and fails on any marker. It stands in for this part of the antenna check.
 
