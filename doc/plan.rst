@@ -230,6 +230,52 @@ Each macro sits behind a wrapper that ties the BIST inputs off, the bit mask to 
 
 A ring slot is written only by the ingress while its column arrives, and read only by the height stage after the column is decided, so the single port never sees both. The backpointer memory is written once per group by the DP and read by the traceback; a read that meets a write waits one cycle.
 
+Memory activity
+~~~~~~~~~~~~~~~
+
+A macro is enabled only in a cycle in which the schedule below writes or reads it, and in every such cycle. A cycle here is a rising edge of ``clk`` at which the macro's ``A_MEN`` is high; ``A_WEN`` high makes it a write, and the wrappers tie ``A_REN`` to its inverse. Columns are numbered ``s`` from 0 after each release of ``rst_n``, as in section Column schedule, and their beats from 0 to 511. The nine SRAMs draw 15.0 of the workload's 58.5 mW (release 1.2, ``make power-split``), so an enable that the schedule does not need is a power fault even when no output shows it.
+
+Ring slot ``n`` (``n`` = 0 to 7):
+
+- Writes. Each beat that belongs to a column ``s`` with ``s mod 8 = n`` is written once into slot ``n``, at the address of its beat number and with its data, at the second rising edge after the edge that transfers it at the pins: the beat register at the pins, then the registers beside the macro pair. A beat that no column keeps, because of a framing fault or while ``run`` is low outside a column, is not written. A column's writes therefore come at addresses 0, 1, 2 and on in order; a dropped column stops its run of addresses, and the next column, which takes its number, starts again at address 0 of the same slot.
+- Reads. The height stage reads a decided column once, in 512 consecutive cycles at addresses 0 to 511, from the slot that holds it. It reads columns in the order in which they complete. The reads of column ``s`` begin after its last write and end before its descriptor is taken at the egress. A dropped column is never read.
+- Nothing else enables a ring macro.
+
+The backpointer macro (``slot`` = column number mod 8, address = ``8 * slot + word``):
+
+- Writes. The pass of column ``c`` writes word ``g`` of slot ``c mod 8`` once the results of its group ``g`` are complete, for ``g`` = 0 to 7, so a pass's writes come in word order, 64 cycles apart. A column that is the first of its frame has no pass, and a frame-end sweep writes nothing. The pass that follows a frame's last complete column ``n`` has started before the frame end when the frame ends other than at its width, and it stops at the end of its group 0 or, when later, at once: it leaves the words of its completed groups, at least word 0 and at most 8, and no other.
+- Reads. Each step of the traceback reads one word. A walk from the argmin ``a_k`` reads slots ``k``, ``k - 1`` and on down, one word each, at the word that holds the disparity being followed, 3 cycles apart (request, read, capture, use), one cycle later when the step meets a write. A lag decision (``k >= 5``) walks 5 steps. A frame's flush walks from ``a_n``, ``min(n, 5)`` steps, or ``min(n, 4)`` steps when the lag decision of column ``n - 5`` was made from the same ``a_n`` before the frame end.
+- A write and a read never share a cycle: the write goes first. Nothing else enables the backpointer macro.
+
+Counts per column and per frame, for a frame of complete columns at positions 0 to ``n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Ring: writes, reads
+     - Backpointers: writes, reads
+   * - each column, steady flow
+     - 512 into its slot, then 512 from it
+     - 8 (its pass), 5 (one lag decision)
+   * - stalls at the north port
+     - as steady flow; each write two edges after its beat, so writes pause with the beats
+     - as steady flow; the pass runs when the data cost is final
+   * - back-pressure at the south port
+     - as steady flow; a height pass starts later but its 512 reads are still consecutive, and the slot takes no write until they are issued
+     - as steady flow; neither the DP nor the traceback waits for the egress
+   * - frame start
+     - no access beyond the first column's writes
+     - no pass for the first column
+   * - frame end
+     - no access; a dropped column keeps the writes it had and is never read
+     - ``8n`` for the passes, plus 0 to 8 for a stopped pass (0 when the frame ends at its width, since its last column then gets a sweep); ``5(n - 4)`` reads, or ``5(n - 4) + 4`` when the lag decision of column ``n - 5`` came before the flush, for ``n >= 5``, and ``n`` for ``n < 5``
+   * - reset
+     - none while ``rst_n`` is low, none after it until the first beat kept; complete columns not yet read are never read
+     - none while ``rst_n`` is low; numbering starts again at column 0
+
+The testbench checks this schedule in every run (section Memory activity check).
+
 Clocks, resets and test
 -----------------------
 
