@@ -431,7 +431,7 @@ Requests that meet on one register, table or resource resolve as below. The last
      - every run with traffic
    * - DP write and traceback read of the backpointer memory
      - the DP's write goes first, and the order changes no result
-     - every run with traffic
+     - ``framing`` (``restarts_late`` case)
    * - columns decided out of column order
      - descriptors leave in column order
      - every run with traffic

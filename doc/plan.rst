@@ -202,7 +202,30 @@ The cases that might seem to build a queue all fall under this argument:
 
 The lines of ``rtl/stx_dp.sv`` that handle a second queued column are unreached for this reason. They are the branch of line 158 that writes the tail, the case of a completion and a start in one cycle at lines 169 to 175, and the frame end that marks the tail at line 182. A scratch build of the testbench that printed the queue from inside the DP showed the same in all twelve runs, with at most one queued column, no completion in a start cycle, a start at most one cycle after it could first be taken, at most 16 cycles of wait at the traceback, and at least 512 cycles from a sweep's start to the next pass.
 
-The other lines that the testbench leaves unreached are the lag decision that a frame end turns into a flush while the traceback is busy (``rtl/stx_dp.sv`` line 425), a traceback read that meets a backpointer write (``rtl/stx_traceback.sv`` lines 105 and 123), the default branch of the traceback's phase (line 130), which no state reaches, and the test-mode branch of the reset synchronizer (``rtl/stx_reset_sync.sv`` line 23), which only the scan shift check drives. Whether legal stimulus reaches the first two has not been worked out.
+The other lines that the testbench leaves unreached are the default branch of the traceback's phase (``rtl/stx_traceback.sv`` line 130), which no state reaches, the test-mode branch of the reset synchronizer (``rtl/stx_reset_sync.sv`` line 23), which only the scan shift check drives, and the lag decision that a frame end would turn into the flush (``rtl/stx_dp.sv`` line 425, section Lag decision at a frame end). A traceback read that meets a backpointer write (``rtl/stx_traceback.sv`` lines 105 and 123) is reached by the ``restarts_late`` case of the ``framing`` run (section Traceback and backpointer writes).
+
+Lag decision at a frame end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame end never finds the lag decision of the current operation waiting at the traceback, so the branch of ``rtl/stx_dp.sv`` line 425 that would turn it into the flush is not reached by any stimulus. This follows from the start interlock and the length of a walk. Cycles are counted from the cycle ``S`` in which an operation starts.
+
+- An operation starts only in a cycle without a frame end in which any pending request is taken (lines 206 to 210), and the start clears the known argmin (lines 243 and 244). Requests come only from the argmin in ``S + 67`` (line 418) and from a frame end while the argmin is known (line 428), so none arises between ``S`` and ``S + 67``. Every walk still running at ``S + 68`` was therefore taken by ``S``.
+- A walk keeps the traceback out of its idle phase for 16 cycles, and for one more with each backpointer write that it meets (``rtl/stx_traceback.sv`` lines 92 to 129). Writes come at least 64 cycles apart, so a walk meets at most one, and the traceback is idle from ``S + 18`` at the latest.
+- The request raised in ``S + 68`` is therefore taken in that cycle (``rtl/stx_traceback.sv`` line 51), and the DP lowers it in the next (lines 435 and 436). A lag decision is never both valid and refused.
+- The only request that waits is the repeated flush that a frame end from ``S + 68`` to ``S + 84`` raises while the lag decision's walk runs (line 428), and it is a flush already. A second frame end cannot come while it waits, because a frame end counts only once a column has completed since the last one (lines 147 and 191 to 199), and the next column completes at least 511 cycles after the beat that ended the frame.
+
+The argument does not depend on the frame width, the matcher's timing, ``stx_ready`` or ``run``, so back-to-back short frames, frames of one to seven columns, aborts, stop timeouts and a cleared ``run`` all fall under it. The nearest case in the testbench is a frame end in the cycle ``S + 68`` of a lag decision (``restarts`` case, run ``framing``), where the idle traceback takes the decision and the repeated flush then waits 16 cycles behind it. A scratch build of the testbench that watched the traceback showed the same in all twelve runs. Every request raised at the argmin found the traceback idle, after at least 499 idle cycles, no lag decision waited, no frame end found a request waiting, and no walk kept the traceback busy for more than 17 cycles from its request to its return to idle. The ``framing`` run with the ``restarts_late`` case added left line 425 unreached as well.
+
+Traceback and backpointer writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A traceback read meets a backpointer write only when a frame end stops a pass in one of two cycles of a group. Cycles are again counted from the start ``S`` of the operation. The DP issues index ``j`` of group ``g`` in cycle ``S + 1 + 64g + j`` (``rtl/stx_dp.sv`` lines 269 to 287), and the read, sum, state and lane registers follow one cycle apart. ``done_valid`` rises five cycles after index 63 of a group is issued (lines 490 to 500), and the word is staged and then written (lines 580 to 643). Word ``g`` is therefore written in the single cycle ``X + 7``, with ``X`` the cycle that issued index 63 of group ``g``, which is ``S + 71 + 64g`` for a pass that is not stopped. A request taken by the traceback in cycle ``T`` reads in ``T + 1`` from the issue phase and then in ``T + 4``, ``T + 7`` and on from the use phase (``rtl/stx_traceback.sv`` lines 67 to 79 and 104 to 129).
+
+- A lag decision is taken in ``S + 68``, and so is a flush requested at the argmin after a frame end in group 0. It reads in ``S + 69`` and every three cycles to ``S + 81``. The only write within reach, word 0 in ``S + 71``, falls between the first two reads.
+- A frame end in group 1 before ``S + 68`` comes before the argmin is known, and the pending decision becomes the flush at the usual time. From ``S + 68`` to ``S + 84`` the repeated flush waits for the lag decision's walk and reads from ``S + 86`` on, after word 0. Word 1 is never written, because the frame end stops the pass at once.
+- A later frame end in cycle ``F``, with the argmin known and no complete column queued, requests the repeated flush from ``F + 1`` (``rtl/stx_dp.sv`` line 428) and stops the pass at once (lines 265 to 267). The idle traceback reads in ``F + 2``, ``F + 5``, ``F + 8`` and ``F + 11``. The newest complete group's word is written in ``X + 7``, so a read meets it when the frame end comes in ``X + 2`` or ``X + 5``, at index 1 or 4 of the next group.
+
+With the matcher at full rate, a frame end caused by beat ``b`` of the column after the newest complete one comes in cycle ``S + b + 2``. A frame start at beat 128 or 131 of that column therefore meets the write of word 1, in the use phase (line 123) or in the issue phase (line 105). The ``restarts_late`` case does both, after six complete columns of a frame of width 12 each time. Before it was added, the frame ends of the testbench that stopped a pass came at index 3 to 5 and 37 of group 1, index 9 of group 3, index 44 of group 5 and one cycle after the last index of group 7, none of them a meeting cycle. The pass writes the slot of its own new column while the walk reads older slots, so the order changes no result, and the case's descriptors match the reference model.
 
 Memories
 --------

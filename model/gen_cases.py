@@ -177,6 +177,18 @@ def restarts(rng):
     return cfg, words
 
 
+def restarts_late(rng):
+    cfg = camera(4000, 12, slope=4, shift=5, clip=600, threshold=20)
+
+    # frame starts at beats 128 and 131 of the column after six complete ones, where the
+    # repeated flush meets the backpointer write of the pass's group 1
+    words = []
+    for beat in (128, 131):
+        words += frame_words(scene(rng, cfg, 7))[:6 * BEATS + beat]
+    words += frame_words(scene(rng, cfg, 6)) + [STOP]
+    return cfg, words
+
+
 def stop(rng):
     cfg = camera(4000, 8, slope=8, shift=5, clip=1000, threshold=40)
 
@@ -398,6 +410,7 @@ CASES = [
     ("frames_w12", 6, frames(12, 2)),
     ("framing", 7, framing),
     ("restarts", 13, restarts),
+    ("restarts_late", 19, restarts_late),
     ("stop", 8, stop),
     ("saturate", 9, saturate),
     ("short", 10, short),

@@ -1049,6 +1049,7 @@ module knoll_stx_tb;
       host_quiet = 1'b0;
       run_case("framing");
       run_case("restarts");
+      run_case("restarts_late");
       check_faults = 1'b0;
     endtask
 
