@@ -266,7 +266,7 @@ Ring slot ``n`` (``n`` = 0 to 7):
 
 The backpointer macro (``slot`` = column number mod 8, address = ``8 * slot + word``):
 
-- Writes. The pass of column ``c`` writes word ``g`` of slot ``c mod 8`` once the results of its group ``g`` are complete, for ``g`` = 0 to 7, so a pass's writes come in word order, 64 cycles apart. A column that is the first of its frame has no pass, and a frame-end sweep writes nothing. The pass that follows a frame's last complete column ``n`` has started before the frame end when the frame ends other than at its width, and it stops at the end of its group 0 or, when later, at once: it leaves the words of its completed groups, at least word 0 and at most 8, and no other.
+- Writes. The pass of column ``c`` writes word ``g`` of slot ``c mod 8`` once the results of its group ``g`` are complete, for ``g`` = 0 to 7, so a pass's writes come in word order, 64 cycles apart. A column that is the first of its frame has no pass, and a frame-end sweep writes nothing. The pass that follows a frame's last complete column ``n`` starts once the data cost of ``n`` is final, unless the frame has ended by then, and column ``n`` then gets a sweep instead. A frame that ends at its width always ends first, because its end comes with its last column. A frame end after the pass has started stops it at the end of its group 0 or, when later, at once, so the pass leaves the words of its completed groups, at least word 0 and at most 8, and no other. The pass has always started when the frame ends with the drop of a column that had taken 64 beats, since the next operation starts within about 20 cycles of that column's first beat (section DP column queue).
 - Reads. Each step of the traceback reads one word. A walk from the argmin ``a_k`` reads slots ``k``, ``k - 1`` and on down, one word each, at the word that holds the disparity being followed, 3 cycles apart (request, read, capture, use), one cycle later when the step meets a write. A lag decision (``k >= 5``) walks 5 steps. A frame's flush walks from ``a_n``, ``min(n, 5)`` steps, or ``min(n, 4)`` steps when the lag decision of column ``n - 5`` was made from the same ``a_n`` before the frame end.
 - A write and a read never share a cycle: the write goes first. Nothing else enables the backpointer macro.
 
@@ -292,12 +292,30 @@ Counts per column and per frame, for a frame of complete columns at positions 0 
      - no pass for the first column
    * - frame end
      - no access; a dropped column keeps the writes it had and is never read
-     - ``8n`` for the passes, plus 0 to 8 for a stopped pass (0 when the frame ends at its width, since its last column then gets a sweep); ``5(n - 4)`` reads, or ``5(n - 4) + 4`` when the lag decision of column ``n - 5`` came before the flush, for ``n >= 5``, and ``n`` for ``n < 5``
+     - ``8n`` for the passes, plus 0 to 8 for a stopped pass (0 when the frame ends at its width or before the pass starts, since its last column then gets a sweep, and at least 1 when a dropped column had taken 64 beats); ``5(n - 4)`` reads, or ``5(n - 4) + 4`` when the lag decision of column ``n - 5`` came before the flush, for ``n >= 5``, and ``n`` for ``n < 5``
    * - reset
      - none while ``rst_n`` is low, none after it until the first beat kept; complete columns not yet read are never read
      - none while ``rst_n`` is low; numbering starts again at column 0
 
 The testbench checks this schedule in every run (section Memory activity check).
+
+Memory activity check
+~~~~~~~~~~~~~~~~~~~~~
+
+The testbench checks the schedule above in every run, on the RTL, on the mutant builds and on both netlists of the gate-level runs. A monitor (``tb/stx_sram_monitor.sv``) is bound by module name to the two macro modules, so it elaborates wherever the macros do, and reports every enabled cycle with its write, address and data to a package (``tb/stx_activity_pkg.sv``). The testbench reports the beats transferred at the pins, the framing mirror's verdict on each beat, the descriptors taken and the resets. No hierarchical name is used. The monitors do not know their slots, so each ring macro's slot is learned from the first column written into it, and the map must stay one to one for the whole run, across resets.
+
+The check fails a run on any of the following:
+
+- a ring write that does not carry the beat transferred two edges before, that breaks its column's run of addresses, that goes to a slot other than that of the current column, that writes a beat the framing mirror drops, or a beat that the mirror keeps and that is not written;
+- a ring read outside a run of 512 consecutive cycles at addresses 0 to 511, from another slot than that of the oldest complete unread column, before that column's last write, or not finished before its descriptor is taken;
+- a backpointer write out of word order, not exactly 64 cycles after the previous word, for a column whose predecessor's last beat came less than 64 cycles before, or for no column that is due a pass;
+- a backpointer read that is not the next step of a walk, 3 cycles after the previous step or 4 when a write came between, that makes a sixth step, that starts a walk from an older column than the last walk, or that reads a word which the pass of that step's column has not written;
+- any enable while ``rst_n`` is low, or with ``A_WEN`` and ``A_REN`` equal;
+- at each quiet point (``STATUS.idle`` read as set, and the end of the run), a complete column that was never read, a column other than a frame's first without 8 backpointer words, a frame that ends at its width followed by a backpointer word, a frame whose dropped column had taken 64 beats followed by none, or walks that differ from the table's for any column.
+
+Frames are known at the quiet points from the descriptors' column field and first and last flags, and a frame ends at its width when its column count equals the width of the case that sent it. Each run prints its counts, for example ``memory activity: ring slot 0 writes 8192 reads 8192, ..., backpointer writes 1008 reads 590, 128 columns, 2 frames`` for the workload.
+
+The check is weaker than the schedule in these places. The word that a walk step reads is not checked against the disparity it follows, only against the words that its column's pass wrote, and the start of a walk is not timed against the argmin. A pass's column is inferred from its slot, so a missing pass is reported at the next quiet point rather than in its cycle. A stopped pass must leave a word only when a dropped column proves that it had started. While the testbench suspends its checks after a reset in traffic, only the rules that need no framing mirror apply, and a frame cut by a reset gets no count check. That a column is read only after it is decided cannot be seen at the pins. The counts of 8 words per pass 64 cycles apart hold at 8 lanes, the built count.
 
 Clocks, resets and test
 -----------------------

@@ -172,6 +172,24 @@ module knoll_stx_tb;
   string case_name;
   int case_width;
 
+  // memory activity, reported by the monitors bound to the macros
+  function automatic void activity_failures();
+    while (stx_activity_pkg::failures.size() > 0) fail(stx_activity_pkg::failures.pop_front());
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && cost_valid && cost_ready) stx_activity_pkg::beat_transferred(cost_data, cost_sof, cost_soc);
+  end
+
+  always @(negedge clk) begin
+    stx_activity_pkg::now = cycle;
+    if (stx_activity_pkg::failures.size() > 0) activity_failures();
+  end
+
+  always @(negedge rst_n) stx_activity_pkg::reset_fell(case_width);
+
+  always @(posedge rst_n) stx_activity_pkg::reset_rose();
+
   // writes made in class tasks do not wake the design's logic in Verilator,
   // so only these processes drive its inputs, 1 ps after each falling edge
   logic drive_valid = 1'b0;
@@ -429,6 +447,7 @@ module knoll_stx_tb;
 
   always @(negedge clk) begin
     if (rst_n && egress_resets == clk_resets && egress_valid && egress_ready) owed--;
+    if (rst_n && egress_resets == clk_resets && egress_valid && egress_ready) stx_activity_pkg::descriptor_taken(egress_data, cycle);
     if (!checks_suspended && rst_n && egress_resets == clk_resets) begin
       if (egress_valid && egress_ready) begin
         descriptor_taken(egress_data, cycle);
@@ -711,13 +730,26 @@ module knoll_stx_tb;
       logic soc = drive_soc;
       longint edge_cycle = cycle + 1;
       int resets_before = clk_resets;
+      logic tracked;
+      logic kept;
+      int beat_before;
+      int starts_before;
+      int completed_before;
       if (inside_column() && rst_n && !checks_suspended) begin
         ready_checks++;
         if (ready !== 1'b1) fail($sformatf("cost_ready low inside column %0d of frame %0d at beat %0d", mirror_column, mirror_frame, mirror_beat));
       end
       @(negedge clk);
       taken = offered && ready && rst_n && clk_resets == resets_before;
+      tracked = !checks_suspended;
+      beat_before = mirror_beat;
+      starts_before = column_starts;
+      completed_before = completed_columns;
       if (taken) mirror_transfer(sof, soc, edge_cycle);
+
+      // the mirror's verdict for the ring write two edges later
+      kept = column_starts != starts_before || completed_columns != completed_before || (beat_before > 0 && mirror_beat == beat_before + 1);
+      if (taken) stx_activity_pkg::beat_judged(edge_cycle, tracked, kept, completed_columns != completed_before ? COLUMN_BEATS - 1 : mirror_beat - 1);
     endtask
 
     static task automatic idle_cycles(input int count);
@@ -780,6 +812,7 @@ module knoll_stx_tb;
       if (status[31:2] != 0) fail($sformatf("%s: STATUS reads %h", what, status));
       if (status[0] && taken_count != completed_columns) fail($sformatf("%s: STATUS.idle with %0d of %0d descriptors taken", what, taken_count, completed_columns));
       if (status[0] && status[1]) fail($sformatf("%s: STATUS.idle and STATUS.in_frame both set", what));
+      if (status[0]) stx_activity_pkg::quiet_point(case_width, what);
     endtask
 
     static task automatic wait_idle(input string what);
@@ -1548,6 +1581,9 @@ module knoll_stx_tb;
     endcase
 
     $display("cost_ready held high in %0d cycles by the output checks", ready_cycles);
+    stx_activity_pkg::quiet_point(case_width, "end of run");
+    activity_failures();
+    $display("%s", stx_activity_pkg::summary());
     if (error_count == 0) $display("BENCH PASS");
     $finish;
   end
