@@ -48,7 +48,6 @@
     "top": "knoll_stx_tb",
     "files": [
       "tb/stx_activity_pkg.sv",
-      "tb/stx_sram_monitor.sv",
       "tb/knoll_stx_tb.sv"
     ],
     "inc": [],

@@ -24,11 +24,15 @@ sdc = ["flow/constraints/knoll_stx_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/knoll_stx_shift.sdc"]
 
+# the kit's behavioural core behind a model of the project's own, whose monitor reports each
+# enabled cycle to the bench's memory activity check; a bind from the bench would reach inside dut
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/stx_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/stx_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
