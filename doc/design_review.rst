@@ -1,7 +1,7 @@
 knoll-stx design review
 =======================
 
-The plan was reviewed before design work against the requirements, by working concrete cases through it. Each row gives the failing case, its severity (H high, M medium), the fix now in the plan or the reason for none, and the test or run that covers it. Rows 1 to 12 come from the first review of the plan, row 13 from the derivation of the column schedule, rows 14 to 17 from a second review of the plan, rows 18 to 20 from a review of the clock tree's section, worked on the tree's globally routed database of run r14, and row 21 from the tree's first full run.
+The plan was reviewed before design work against the requirements, by working concrete cases through it. Each row gives the failing case, its severity (H high, M medium), the fix now in the plan or the reason for none, and the test or run that covers it. Rows 1 to 12 come from the first review of the plan, row 13 from the derivation of the column schedule, rows 14 to 17 from a second review of the plan, rows 18 to 20 from a review of the clock tree's section, worked on the tree's globally routed database of run r14, rows 21 and 22 from the tree's first full runs, and rows 23 and 24 from the memory activity check and the bench's unreached lines.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +99,11 @@ The plan was reviewed before design work against the requirements, by working co
      - H
      - Tree cells are moved clear of the straps after the tree is built. The nets above the leaf level are then detailed-routed first and alone in a session of their own with the layer range Metal4 to Metal5, which the detailed router takes from ``set_routing_layers``, and are held as special wiring, with the router's patches and their own wires detached, while the flow and each ECO round route the other nets (held without the patches, run r15a's stacks got 85 shorts). The ECO leaves these nets' routes in place when it reroutes detoured clock nets.
      - ``make check-rules`` item c and its bad input (run r15)
+   * - 23. The testbench checked the ports alone, so a ring slot enabled in every idle cycle (survivor 12 of the sign-off's mutant draw) passed every run, although the nine SRAMs draw 15.0 of the workload's 58.5 mW. The plan also said that the pass after a frame's last column has always started when a frame ends before its width, which a stop or a frame start one cycle after the column contradicts.
+     - M
+     - The plan gives each macro's writes and reads by rule per cycle and by count per column and frame (section Memory activity), and the testbench checks them in every run through a monitor in the macros' model (section Memory activity check). A frame that ends before the pass of its next column starts gets a sweep and leaves no backpointer word.
+     - every bench run, on the RTL, the mutant builds and both netlists; survivors 0 and 12 fail the ``stop`` run
+   * - 24. Whether a traceback read can meet a backpointer write, and whether a frame end can find a lag decision waiting, had not been worked out, and the testbench reached neither.
+     - M
+     - The first is reached by a frame start at beat 128 or 131 of the column after six complete ones (section Traceback and backpointer writes). The second cannot occur (section Lag decision at a frame end).
+     - ``restarts_late`` case of the ``framing`` run; a scratch monitor over the twelve runs

@@ -302,7 +302,7 @@ The testbench checks this schedule in every run (section Memory activity check).
 Memory activity check
 ~~~~~~~~~~~~~~~~~~~~~
 
-The testbench checks the schedule above in every run, on the RTL, on the mutant builds and on both netlists of the gate-level runs. A monitor (``tb/stx_sram_monitor.sv``) is bound by module name to the two macro modules, so it elaborates wherever the macros do, and reports every enabled cycle with its write, address and data to a package (``tb/stx_activity_pkg.sv``). The testbench reports the beats transferred at the pins, the framing mirror's verdict on each beat, the descriptors taken and the resets. No hierarchical name is used. The monitors do not know their slots, so each ring macro's slot is learned from the first column written into it, and the map must stay one to one for the whole run, across resets.
+The testbench checks the schedule above in every run, on the RTL, on the mutant builds and on both netlists of the gate-level runs. The two macros take a model of the project's own (``tb/stx_sram_models.sv``, named under ``[[macro]]`` in the sign-off configuration), which puts the kit's behavioural core beside a monitor. It therefore elaborates wherever a macro does, and the monitor reports every enabled cycle with its write, address and data to a package of the testbench (``tb/stx_activity_pkg.sv``). A checker bound from the testbench to the macro modules would do the same, but the sign-off's design check refuses a bind as a testbench reaching inside the design. The testbench reports the beats transferred at the pins, the framing mirror's verdict on each beat, the descriptors taken and the resets. No hierarchical name is used. The monitors do not know their slots, so each ring macro's slot is learned from the first column written into it, and the map must stay one to one for the whole run, across resets.
 
 The check fails a run on any of the following:
 
