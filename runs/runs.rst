@@ -256,3 +256,13 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 0 (sign-off)
      - 2,282,421 (sign-off)
      - release-1.2.rst
+   * - r22 memory activity check and the unreached lines
+     - 296e191
+     - RTL, flow and layout of 1.2; the bench checks every SRAM's enabled cycles against the plan's schedule in every run, through a monitor in the macros' model, on the RTL, the mutant builds and both netlists; a new ``restarts_late`` case reaches the traceback's read that meets a backpointer write, and ``rtl/stx_dp.sv`` line 425 is argued unreachable; coverage 98.54% lines, 97.95% branches; mutants 27 of 30, 17 of 20, and the pending row removed
+     -
+     -
+     -
+     -
+     -
+     -
+     - r22-memory-activity.rst
