@@ -266,3 +266,13 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      -
      -
      - r22-memory-activity.rst
+   * - release 1.3, make signoff and the release run from a clean checkout
+     - f54aa46
+     - SIGNOFF PASS in make signoff's run and in the release run, 31 passed; every own check passes; databases, views, timing reports and power equal release 1.2's; mutants 27 of 30, 17 of 20
+     - +0.078
+     - 0.0
+     - +0.054
+     - 0
+     - 0 (sign-off)
+     - 2,282,421 (sign-off)
+     - release-1.3.rst

@@ -2,13 +2,9 @@
 
 knoll-stx is the stixel extractor of a low-cost stereo camera ECU: a hard block in IHP SG13G2 at 120 MHz that takes the stereo matcher's binned matching costs column by column and returns, for every stixel column, a 64-bit descriptor with the free-space base disparity, the base and top rows and the stixel's cost. The base disparity comes from a dynamic program over columns decided five columns late, and the top row from a one-dimensional program over the column's rows. The block holds eight 512x64 SRAMs as a ring of column slices and one 64x64 SRAM of backpointers.
 
-![routed layout of release 1.2, the closure ECO's database of its clean rebuild, equal to run r21's T7: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black](runs/img/release-1.2-eco.png)
+![routed layout of releases 1.2 and 1.3, the closure ECO's database of their clean rebuilds, equal to run r21's T7: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black](runs/img/release-1.2-eco.png)
 
-The block is **not signed off**. Release 1.2 is commit d158348 (runs/release-1.2.rst). From a clean checkout of it with an empty build, `make signoff` rebuilt every result, its sign-off gave SIGNOFF OPEN with only the mutant bar open, and every own check passed. `signoff run signoff/knoll_stx.toml --release` then gave **SIGNOFF FAIL** on the mutant bar alone, with 30 checks passed, among them the goal of at most 60.0 mW on the workload. The one open row is:
-
-| Row | Figure | Bar |
-|---|---|---|
-| `knoll_stx:mutants` | 25 of 30 drawn mutants caught, control logic 17 of 20, after four attempts (r08, r09, r14, r19); the five survivors change no port under legal stimulus | 26 of 30, 14 of 20 in control |
+The block is **signed off at release 1.3, commit f54aa46** (runs/release-1.3.rst). From a clean checkout of it with an empty build, `make signoff` rebuilt every result, its sign-off gave SIGNOFF PASS with 31 checks passed, and every own check passed. `signoff run signoff/knoll_stx.toml --release` on that build then gave **SIGNOFF PASS**, with 31 checks passed and nothing open. Release 1.3 has release 1.2's RTL, flow, layout and views, byte for byte. What changed is the bench: it now checks every SRAM's enabled cycles against the plan's schedule in every run (doc/plan.rst, sections Memory activity and Memory activity check), which catches two mutants that release 1.2's bench let through, 27 of 30 drawn mutants against a bar of 26, and a new case reaches the traceback's read that meets a backpointer write (run r22).
 
 Release 1.2 sizes the clock tree to its load (runs r20 and r21). On 1.1 the tree builder, given no buffer list, took `sg13g2_buf_16` for every one of its 2,814 buffers, and the tree drew 22.6 of the workload's 71.1 mW. The builder now takes `sg13g2_buf_4` for its leaves and levels and `sg13g2_buf_8` for its roots, with no dummy loads and repeaters every 200 um, and the flow splits a leaf cluster across the backpointer macro by its sides, splits nets over the fanout of eight, sizes tree cells to 0.15 ns of transition at slow and pads early leaves to within 0.25 ns of the latest. The clean rebuild of 1.2 gave run r21's trial T7 byte for byte, from the placement (which is 1.1's) to the ECO's database, the views, the timing reports and the power:
 
@@ -20,14 +16,14 @@ Release 1.2 sizes the clock tree to its load (runs r20 and r21). On 1.1 the tree
 | hold, fast | at least 0 | +0.050 ns | +0.054 ns |
 | clk skew at slow (`make check-clock-tree`) | at most 0.40 ns | 0.386 ns | 0.360 ns |
 | clock-pin transition at typical | at most 150 ps | 68.1 ps | 89.7 ps |
-| release run | | SIGNOFF FAIL, mutants alone, 30 passed | SIGNOFF FAIL, mutants alone, 30 passed |
+| release run | | SIGNOFF FAIL, mutants alone, 30 passed | SIGNOFF FAIL, mutants alone, 30 passed (1.3, the same layout with the memory activity check: SIGNOFF PASS, 31 passed) |
 
-Getting there took four fixes that the figures at the tree step had not shown (runs/r21-clock-tree-trials.rst): nets over the fanout of eight, tree cells legalised under a strap, router reports' names without their escaped brackets, and an antenna diode taken for a sink. Chip integration should take 1.2. Release 1.1 (commit 560985f, runs/release-1.1.rst, the layout of runs r17 and r18) stays the fallback: it is buildable from its commit with its own views, and its release run also ended in SIGNOFF FAIL on the mutant bar alone. Release 1.0 (commit 8e82ebb, runs/release-1.0.rst) carries r16's layout, on which the project's layered antenna check fails at 4 gates.
+Getting there took four fixes that the figures at the tree step had not shown (runs/r21-clock-tree-trials.rst): nets over the fanout of eight, tree cells legalised under a strap, router reports' names without their escaped brackets, and an antenna diode taken for a sink. Chip integration should take 1.3, whose views are 1.2's. Release 1.2 (commit d158348, runs/release-1.2.rst) stays the fallback and is buildable from its commit; its release run ended in SIGNOFF FAIL on the mutant bar alone. Release 1.1 (commit 560985f, runs/release-1.1.rst, the layout of runs r17 and r18) is buildable from its commit with its own views, and its release run also ended in SIGNOFF FAIL on the mutant bar alone. Release 1.0 (commit 8e82ebb, runs/release-1.0.rst) carries r16's layout, on which the project's layered antenna check fails at 4 gates.
 The block is synthesized, placed and routed to GDS at full size, with a clock tree built from the floorplan (a trunk of seven taps along the band, the memories fed a leaf tree early) and the flow's closure ECO. The clock nets above the leaf level stay on Metal4 and Metal5: the tree's cells are placed clear of the Metal4 supply straps, those nets are routed first and alone and held while the other nets are routed, and after the closure ECO any of them that its routes took lower is routed again alone on Metal4 and Metal5. The RTL is frozen at commit bd0fe7b (runs/r05-rtl-freeze.rst), with a die of 4,188.48 x 1,047.06 um (4.386 mm2), a core of 4,168.32 x 986.58 um (4.112 mm2) and a starting utilization of 51.83%.
 
 ## Targets and results
 
-Figures of 1.2 come from `make signoff` in a clean clone of commit d158348 and the release run on that build (runs/release-1.2.rst); they equal those of run r21's T7, whose sign-off run with `--record` wrote `runs/signoff.csv`. Figures of 1.1 come from runs r17 and r18 and its own clean rebuild (runs/release-1.1.rst).
+Figures of 1.2 come from `make signoff` in a clean clone of commit d158348 and the release run on that build (runs/release-1.2.rst); they equal those of run r21's T7, whose sign-off run with `--record` wrote `runs/signoff.csv`. The clean build of 1.3 (commit f54aa46, runs/release-1.3.rst) gave the same databases, views, timing reports and power, so every layout figure below is also 1.3's; the bench's rows give 1.3's figures. Figures of 1.1 come from runs r17 and r18 and its own clean rebuild (runs/release-1.1.rst).
 
 | Target | Specification | Measured on 1.2 | Run, commit |
 |---|---|---|---|
@@ -48,14 +44,15 @@ Figures of 1.2 come from `make signoff` in a clean clone of commit d158348 and t
 | column period (bench) | at most 520 cycles | 516 cycles mean, 519 longest interval | bench workload, 2da5a7e |
 | latency (bench) | at most 3,740 cycles | 3,196 cycles | bench workload, 2da5a7e |
 | cells as placed | about 31,000 (first estimate); about 56,000 planned at eight lanes (doc/plan.rst, Planned size) | 55,642 routed (39,473 at synthesis without buffers and ties; 56,327 on 1.1) | r21, 1.2 |
-| bench coverage | 90% lines and branches | 98.3% lines, 97.4% branches (sign-off); the unreached lines and why are in doc/plan.rst, section DP column queue | r16 to r19, r21, 1.2 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20, after a fourth attempt (r19: no stimulus queues the second DP column that survivor 0 needs) | r14, r16 to r19, 1.0 to 1.2 |
-| gate-level bench | every run on both netlists | 24 of 24 | r21, 1.2 |
+| bench coverage | 90% lines and branches | 98.5% lines, 98.0% branches (sign-off; 1.2: 98.3% and 97.4%); the unreached lines and why are in doc/plan.rst, sections DP column queue and Lag decision at a frame end | r16 to r19, r22, 1.3 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (1.2: 25 of 30); the memory activity check catches survivors 0 and 12 | r14, r16 to r19, r22, 1.3 |
+| memory activity (bench) | every enabled SRAM cycle called for by the schedule, every access it calls for present (doc/plan.rst, Memory activity) | checked in every run on the RTL, the mutant builds and both netlists; workload: 8,192 writes and 8,192 reads per ring slot, 1,008 backpointer writes and 590 reads | r22, 1.3 |
+| gate-level bench | every run on both netlists | 24 of 24, with the memory activity counts of the RTL in all 96 logs | r21, r22, 1.3 |
 | hand-off views | rebuilt alike | LEF, three Liberty models and two SDCs equal those built (`[[rebuilt]]`); the clean rebuilds of 1.0, 1.1 and 1.2 equalled the views committed with them, and `views/` holds 1.2's | 1.0, 1.1, r21, 1.2 |
 
-What is closed on the layout of 1.2 (r21's T7, rebuilt from a clean checkout): setup and hold in both modes at every corner, slew, capacitance and fanout limits, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the workload's power goal, the function (every bench run passes on the RTL and on both netlists against the reference model, with coverage over 90%), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the four product rules and the committed views. The project's own checks pass on it: the cell counts, the four-state reset check, the product rules, the clock tree by corner and mode, the scan shift through every chain and the layered antenna check.
+What is closed on the layout of 1.2 and 1.3 (r21's T7, rebuilt from a clean checkout of each): setup and hold in both modes at every corner, slew, capacitance and fanout limits, antennas, clock-pin slew and port skew, routing without opens, shorts or router violations, LVS, DRC of the main rule sets, IR drop, the workload's power goal, the function (every bench run passes on the RTL and on both netlists against the reference model and the memory activity schedule, with coverage over 90% and 27 of 30 mutants caught), equivalence and RTL match of the final netlist, clock-domain crossings, constraints and exceptions, the floorplan and its CI check, the power grid, the four product rules and the committed views. The project's own checks pass on it: the cell counts, the four-state reset check, the product rules, the clock tree by corner and mode, the scan shift through every chain and the layered antenna check.
 
-What is open: the mutant bar (25 of 30 after four attempts; the five survivors change no port under legal stimulus, and run r19 showed that no stimulus reaches the DP queue of two columns that survivor 0 would need), in `signoff/pending`. The closure ECO does not hold the tree's nets in its routes, since with them held its third round stopped inside the detailed router on r15b (DRT-0053, not traced); the step after it stands in. On 1.0 (r16's layout) the project's layered antenna check finds 4 gates at ratios of 200.6 and 203.3 against 200, which 1.1 and 1.2 close.
+Nothing is open in the sign-off. Six mutants of the draw survive, within both bars, and each is answered in runs/r22-memory-activity.rst: four lost resets, three of them on registers that a reset of the minimum length clears before its release and one on a DP state entry that a pass writes before any read, an accumulator tag loaded on every beat but read only after the column's last, and a working entry clocked with its own value. The closure ECO does not hold the tree's nets in its routes, since with them held its third round stopped inside the detailed router on r15b (DRT-0053, not traced); the step after it stands in. On 1.0 (r16's layout) the project's layered antenna check finds 4 gates at ratios of 200.6 and 203.3 against 200, which 1.1, 1.2 and 1.3 close.
 
 The timing margin is thin on clk setup and is spent in buffer chains (runs/release-1.2.rst gives the paths). At the slow corner in the functional mode the worst setup slack is +0.078 ns, 1% of the period, and the worst paths start at the DP's issue index (`u_dp.data_index`) and end at registers that its 64:1 selects feed (`u_dp.read_distance`, `u_dp.read_state`). On the worst, 4.9 ns of its 6.8 ns data path are thirteen placement buffers in a chain, six of them `sg13g2_buf_1`, fanning the index out to the selects, and the launch clock arrives 0.27 ns after the capture clock through a leaf delay stage of the tree's balancing. Hold has +0.054 ns at fast, on a scan connection into the ring's gated data registers, whose clock arrives 0.19 ns later; the hold repair works to a margin of 0.05 ns. The register crossing's one-period bound has +0.088 ns in both modes (1.1: +0.425 ns), on the register port's read select, where the closure ECO put an `sg13g2_buf_1` long-wire buffer on a 218 fF net (1.38 ns slew) that 1.1's ECO had given an `sg13g2_buf_2`. Recovery has +3.24 ns, on paths from `u_clk_reset_sync.stage2` through a chain of `sg13g2_buf_1` at up to 0.69 ns slew. Sizing up those chains, or duplicating the index register, is where setup margin can be gained.
 
@@ -90,12 +87,12 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `knoll_stx.sv` is the top |
-| `tb/` | the self-checking bench |
+| `tb/` | the self-checking bench, its memory activity package, and the SRAMs' model with its monitor |
 | `model/` | the bit-exact reference model, its tests and the case generator |
 | `tests/cases/` | fixed cases written by `model/gen_cases.py` |
 | `flow/` | flow configuration, hooks, floorplan generator, constraints by mode, product rules |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and the locked limits; a pending list stands here only while an item is open |
 | `doc/` | plan, interface, integration notes and design review |
 | `views/` | the committed hand-off views: LEF abstract, Liberty models and SDCs, generated by `make views` |
 | `runs/` | the run table and a record of each run that decided something |
