@@ -2,7 +2,8 @@ SIGNOFF ?= signoff
 CONFIG := signoff/knoll_stx.toml
 JOBS ?= 8
 
-.PHONY: all bench mutants coverage ci-checks cases model-test early ci signoff power-split clock-tree-report clean
+.PHONY: all bench mutants coverage ci-checks cases model-test early ci signoff power-split clock-tree-report clean \
+	check-flow-messages check-flow-messages-bad check-spare-mix check-spare-mix-bad
 
 all: bench
 
@@ -60,8 +61,31 @@ clock-tree-report:
 	python3 scripts/clock_tree_report.py --out build/checks/clock_tree_report.rst > /dev/null
 	head -30 build/checks/clock_tree_report.rst
 
+# flow message numbers, each used once, and their list
+check-flow-messages:
+	python3 scripts/flow_messages.py --check
+
+# a second message under a number already taken
+check-flow-messages-bad:
+	mkdir -p build/checks
+	sed 's/utl::info FLW 902 /utl::info FLW 901 /' flow/kit/padding.tcl > build/checks/padding_duplicate.tcl
+	@$(call expect_failure,python3 scripts/flow_messages.py --check flow/kit/reserve_metal5.tcl \
+		build/checks/padding_duplicate.tcl,build/checks/flow_messages_bad.log,"number used twice")
+
+# the flow's spare mix against the plan's table
+check-spare-mix:
+	python3 scripts/spare_mix.py --check
+
+# a plan whose table names another cell
+check-spare-mix-bad:
+	mkdir -p build/checks
+	sed 's/sg13g2_xor2_1/sg13g2_xnor2_1/' doc/plan.rst > build/checks/plan_other_mix.rst
+	@$(call expect_failure,python3 scripts/spare_mix.py --check --plan build/checks/plan_other_mix.rst,\
+		build/checks/spare_mix_bad.log,"differs from the table")
+
 # what CI runs on every landing
-ci: model-test ci-checks flow-ci early check-floorplan-bad
+ci: model-test check-flow-messages check-flow-messages-bad check-spare-mix check-spare-mix-bad ci-checks flow-ci \
+	early check-floorplan-bad
 
 clean:
 	rm -rf build/signoff build/flow

@@ -479,6 +479,85 @@ Product rules
      - top routing and supply layer TopMetal1
      - nothing on TopMetal2
 
+Spare cells
+-----------
+
+The layout carries spare cells in its base layers, so that a change of function found after the masks are made needs new metal masks only. They stand in islands, each with the same mix. The table below is the flow's source: ``scripts/spare_mix.py`` writes it to ``flow/spare_mix.tcl``, which is committed, and ``make check-spare-mix`` fails when the two differ. The name column is the kind's part of each instance name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Cell
+     - Count
+     - ECO it serves
+   * - register bit
+     - flop
+     - sg13g2_sdfrbpq_1
+     - 1
+     - a new or corrected register bit, a scan flip-flop like every other register
+   * - load enable
+     - mux
+     - sg13g2_mux2_1
+     - 1
+     - the spare register's load enable (its output fed back to the data input), or a two-way data select
+   * - decode and gating
+     - nand
+     - sg13g2_nand2_1
+     - 1
+     - a decode term, or an enable gated by a condition
+   * - decode and gating
+     - nor
+     - sg13g2_nor2_1
+     - 1
+     - a decode term with active-low inputs, or a clear forced by a condition
+   * - and-or-invert
+     - aoi
+     - sg13g2_a21oi_1
+     - 1
+     - a term added to a decode or a select, inverted
+   * - or-and-invert
+     - oai
+     - sg13g2_o21ai_1
+     - 1
+     - a condition added to a gating term, inverted
+   * - datapath bit
+     - xor
+     - sg13g2_xor2_1
+     - 1
+     - a sum, compare or parity bit; with the inverter, an xnor
+   * - polarity
+     - inv
+     - sg13g2_inv_1
+     - 1
+     - a signal's polarity
+   * - drive
+     - buf
+     - sg13g2_buf_8
+     - 1
+     - a rerouted long net; the placement repair's buffer for long nets (1,064 on release 1.4)
+   * - tie low
+     - lo
+     - sg13g2_tielo
+     - 3
+     - holds the island's inputs, eight at most on each (the kit's fanout limit); an ECO takes a constant 0 here
+   * - tie high
+     - hi
+     - sg13g2_tiehi
+     - 1
+     - a constant 1 for an ECO, output open
+
+An island thus holds 13 cells, 9 of them logic with 22 inputs. The stage ``flow/spares.tcl`` makes the islands after global placement, once the scan chains are stitched and before the repair steps and the tree, in the same hook (``POST_GLOBAL_PLACE_TCL``):
+
+- Islands lie on a lattice of diamonds of Manhattan radius ``KNOLL_SPARE_REACH``, 135 um: points 270 um apart in rows 135 um apart, every other row shifted by 135 um, whose diamonds cover the whole core. A point becomes an island when at least ``KNOLL_SPARE_FLOPS`` (25) flip-flops of the globally placed design lie in its diamond.
+- Dense logic gets more. Each point midway between two neighbouring points of a row becomes an island as well when its diamond holds more than ``KNOLL_SPARE_DENSE`` (1,020) placed cells, 2.8 cells in 100 um2. On release 1.4's global placement that adds 12, all over the lane array, the accumulators and the register port.
+- An island keeps 70 um off the edge of a ring macro, beyond its halo and the lines of capture registers along its pins (up to 45 um from the edge on release 1.4), so that it does not crowd the ring's buses, and 35 um off the backpointer macro. A point that falls inside is moved to the nearest place outside.
+- Last, the flip-flops still out of reach get islands one at a time. The westmost of them gets the island, east of it or level with it and within the reach, that reaches most of those left. These islands line the capture registers of the ring and the sparse ends of the band. The final reach target is 150 um. The 15 um left cover the island's own extent, its legalisation and the repairs' moves: at a radius of 140 um a trial's worst flip-flop was at 149.0 um after detailed placement.
+- Each island's cells are put in two neighbouring rows at its point and legalised with every other cell, with the padding rule applied to them by master, as to every other cell.
+
+Each spare is named ``spare_<island>_<kind><n>``, for example ``spare_i017_flop0``, with islands numbered from ``i000`` in the order they are made; the tie nets are ``spare_<island>_lo<n>_net``. Every input goes to a tie-low cell of its own island, and every output is left unconnected. The flip-flop's clock, scan enable, scan data and data are tied low and its reset is held active, so it holds a known 0, also in gate simulation. The gates, the ties and the tie nets are ``dont_touch``. The flip-flops are left free, since a ``dont_touch`` flip-flop stops the tree builder (ODB-0370); their tied clock pins keep them out of the clock tree, and the stage runs after the scan chains are stitched, so they stay out of the chains.
+
 Planned size
 ------------
 

@@ -136,10 +136,10 @@ dict for {name pins} $branches {
     incr late_sized $changed
     estimate_parasitics -placement
     set mean [branch_mean $pins $balance_scene]
-    utl::info FLW 932 [format "Late branch %s: %d cells one size up, mean %.3f ns, median %.3f ns." $name $changed $mean $target]
+    utl::info FLW 1025 [format "Late branch %s: %d cells one size up, mean %.3f ns, median %.3f ns." $name $changed $mean $target]
   }
 }
-utl::info FLW 933 "Late branches: $late_sized cells taken one size up."
+utl::info FLW 1026 "Late branches: $late_sized cells taken one size up."
 
 # leaf balancing
 # with buffers sized to their loads a level of the builder's trees costs about 0.2 ns at the slow corner,

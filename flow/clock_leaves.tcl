@@ -383,7 +383,7 @@ proc merge_small_leaves {size span_um} {
       incr moved [llength $registers]
     }
   }
-  utl::info FLW 931 "Free-running leaves with fewer than four registers merged into a sibling: $merged, with $moved registers."
+  utl::info FLW 939 "Free-running leaves with fewer than four registers merged into a sibling: $merged, with $moved registers."
 }
 
 merge_small_leaves $::env(CTS_CLUSTER_SIZE) $::env(KNOLL_LEAF_MERGE_SPAN)

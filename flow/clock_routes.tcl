@@ -105,7 +105,7 @@ proc tree_cells_off_straps {margin_um} {
   set margin [expr {round($margin_um * $dbu)}]
   set straps [metal4_straps]
   if {[llength $straps] == 0} {
-    utl::error FLW 910 "No Metal4 supply strap found."
+    utl::error FLW 955 "No Metal4 supply strap found."
   }
   set first_row [lindex [$block getRows] 0]
   set site [[$first_row getSite] getWidth]
@@ -232,7 +232,7 @@ proc tree_cells_off_straps {margin_um} {
   dict for {name inst} $cells {
     incr near [pin_near_strap $inst $straps $margin]
   }
-  utl::info FLW 911 "Tree cells off the Metal4 straps: $moved of [dict size $cells] moved,\
+  utl::info FLW 956 "Tree cells off the Metal4 straps: $moved of [dict size $cells] moved,\
     $stuck found no spot, $near still within $margin_um um of a strap."
   return $near
 }
@@ -450,11 +450,11 @@ proc add_patches {swire wire} {
     set ops [lmap j [list [expr {$i - 3}] [expr {$i - 2}] [expr {$i - 1}] [expr {$i + 1}] [expr {$i + 2}] \
                [expr {$i + 3}]] {expr {$j >= 0 && $j < $length ? [$wire getOpcode $j] & 0x1f : -1}}]
     if {$ops ne "0 4 5 11 11 11"} {
-      utl::error FLW 920 "A patch of [[$wire getNet] getName] is encoded as $ops around it, not understood."
+      utl::error FLW 957 "A patch of [[$wire getNet] getName] is encoded as $ops around it, not understood."
     }
     set layer [odb::dbTechLayer_getTechLayer $tech [$wire getData [expr {$i - 3}]]]
     if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-      utl::error FLW 921 "A patch of [[$wire getNet] getName] is on no routing layer."
+      utl::error FLW 958 "A patch of [[$wire getNet] getName] is on no routing layer."
     }
     set x [$wire getData [expr {$i - 2}]]
     set y [$wire getData [expr {$i - 1}]]

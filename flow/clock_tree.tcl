@@ -125,6 +125,7 @@ set trunk_insts [list $root]
 
 # trunk nodes, level by level, down to the nodes above the taps
 set level_nets [list $feed]
+set trunk_levels {}
 for {set level 0} {$level < $tap_levels} {incr level} {
   set count [expr {1 << $level}]
   set next {}
@@ -138,6 +139,7 @@ for {set level 0} {$level < $tap_levels} {incr level} {
     lappend next $net
   }
   set level_nets $next
+  lappend trunk_levels $next
 }
 set feed_nets $level_nets
 
@@ -179,10 +181,14 @@ foreach tap [lsort -integer [dict keys $tap_sinks]] {
   lappend tap_nets $net
 }
 
-# each memory clock pin and wide gate has a buffer of its own in front of it, fed from the node above
-# its tap through a branch node, so that the memories see the clock one leaf tree earlier than their
-# registers; a branch node feeds at most eight of them, the fanout limit
+# each memory clock pin and wide gate has a buffer of its own in front of it, fed through a branch node,
+# which feeds at most eight of them, the fanout limit. A memory's node hangs on the trunk node above its
+# tap, so that the memories see the clock one leaf tree earlier than their registers. A wide gate's hangs
+# one trunk level higher still, since its registers' tree is the deepest of the block and came out up to
+# 0.3 ns after the median from the node above the tap, which the leaf balancing then paid for with a delay
+# stage on hundreds of leaves; an early branch costs a stage or two at the gate instead
 set branches {}
+set branch_feeds {}
 foreach iterm $branch_sinks {
   set inst [$iterm getInst]
   set box [$iterm getBBox]
@@ -199,10 +205,18 @@ foreach iterm $branch_sinks {
   } else {
     set y [expr {[$macro_box yMin] - 22 * $dbu - $row_height}]
   }
-  set node [expr {int(($x - $core_x) / $tap_width) / 2}]
+  set tap [expr {min(max(int(($x - $core_x) / $tap_width), 0), $tap_count - 1)}]
+  if {[[$inst getMaster] isBlock]} {
+    set node [expr {$tap / 2}]
+    dict set branch_feeds $node [lindex $feed_nets $node]
+  } else {
+    set node gate_[expr {$tap / 4}]
+    dict set branch_feeds $node [lindex $trunk_levels end-1 [expr {$tap / 4}]]
+  }
   dict lappend branches $node [list $x $y $iterm]
 }
 dict for {node members} $branches {
+  set feed_net [dict get $branch_feeds $node]
   set members [lsort -integer -index 0 $members]
   set groups [expr {([llength $members] + 7) / 8}]
   for {set group 0} {$group < $groups} {incr group} {
@@ -212,7 +226,7 @@ dict for {node members} $branches {
       incr total [lindex $member 0]
     }
     set hub [place_buffer clkbuf_branch_node_${node}_$group $node_master [expr {$total / [llength $chunk]}] $trunk_y]
-    [$hub findITerm A] connect [lindex $feed_nets $node]
+    [$hub findITerm A] connect $feed_net
     set hub_net [clock_net clk_branch_node_${node}_$group]
     [$hub findITerm X] connect $hub_net
     lappend trunk_insts $hub

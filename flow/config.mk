@@ -76,6 +76,15 @@ export SLEW_MARGIN = 10
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(KNOLL_FLOW)/kit/padding.tcl
 export PRE_GLOBAL_PLACE_TCL = $(KNOLL_FLOW)/kit/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(KNOLL_FLOW)/post_global_place.tcl
+# spare cells (flow/spares.tcl, doc/plan.rst section Spare cells), made at the end of POST_GLOBAL_PLACE_TCL:
+# islands on a lattice of diamonds of this Manhattan radius in um where a diamond holds KNOLL_SPARE_FLOPS
+# flip-flops, one more between two islands of a row where it holds more than KNOLL_SPARE_DENSE cells, and
+# islands for the flip-flops still out of reach. The radius leaves 15 um of the reach target of 150 um for
+# the island's own extent, legalisation and the repairs: at 140 um a trial's worst flip-flop came out at
+# 149.0 um after detailed placement
+export KNOLL_SPARE_REACH = 135
+export KNOLL_SPARE_FLOPS = 25
+export KNOLL_SPARE_DENSE = 1020
 export PRE_RESIZE_TCL = $(KNOLL_FLOW)/kit/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(KNOLL_FLOW)/kit/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(KNOLL_FLOW)/kit/padding.tcl

@@ -12,18 +12,18 @@ set before [placement_now]
 # nets named by the router's report
 set nets [dict create]
 report_nets $::env(ECO_DRC_REPORT) nets
-utl::info FLW 971 "[dict size $nets] nets named by the router's report."
+utl::info FLW 1020 "[dict size $nets] nets named by the router's report."
 
 # clock nets that the router took far around their pins (flow/detoured_clocks.py), which put clock-pin
 # slew over its limit at the typical corner
 set detoured [detoured_nets $::env(ECO_DETOUR_LIST) nets]
-utl::info FLW 974 "$detoured detoured clock nets."
+utl::info FLW 1021 "$detoured detoured clock nets."
 
 remove_fillers
 
 # antennas on the detailed routes, ahead of the edits so that one detailed route serves them all
 set violations [check_antennas]
-utl::info FLW 975 "$violations nets over the antenna ratio limit on the routed database."
+utl::info FLW 1022 "$violations nets over the antenna ratio limit on the routed database."
 if {$violations > 0} {
   repair_antenna_nets 20
 }
@@ -42,7 +42,7 @@ check_placement -verbose
 
 # every net of a new, resized or moved cell is routed again
 changed_nets $before nets
-utl::info FLW 970 "Rerouting [dict size $nets] nets."
+utl::info FLW 1023 "Rerouting [dict size $nets] nets."
 destroy_wires $nets
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1

@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 970 "Rerouting [dict size $nets] nets."
+utl::info FLW 1024 "Rerouting [dict size $nets] nets."
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

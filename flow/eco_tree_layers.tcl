@@ -74,7 +74,7 @@ proc low_tree_nets {} {
   foreach net [tree_nets] {
     set count [low_shapes $net]
     if {$count > 0} {
-      utl::info FLW 931 "Clock net [$net getName] above the leaf level has $count shapes below Metal4 beyond a\
+      utl::info FLW 959 "Clock net [$net getName] above the leaf level has $count shapes below Metal4 beyond a\
         pin's via stack."
       lappend low $net
     }
@@ -83,7 +83,7 @@ proc low_tree_nets {} {
 }
 
 set low [low_tree_nets]
-utl::info FLW 932 "[llength $low] clock nets above the leaf level with shapes below Metal4 after the closure ECO."
+utl::info FLW 967 "[llength $low] clock nets above the leaf level with shapes below Metal4 after the closure ECO."
 # A net above the leaf level that the ECO's router report names (a Metal5 spacing marker against a reserved
 # track, say) gets new guides from a global route of its own, since its old guides led to the marker.
 set named [report_net_names $::env(REPORTS_DIR)/6_eco_drc.rpt]
@@ -115,7 +115,7 @@ foreach net [$block getNets] {
   lappend others $net
 }
 set held [hold_routes $others]
-utl::info FLW 933 "[llength [lindex $held 0]] routed nets held while [expr {[llength $low] + [llength $marked]}]\
+utl::info FLW 968 "[llength [lindex $held 0]] routed nets held while [expr {[llength $low] + [llength $marked]}]\
   clock nets are routed again."
 set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
 if {[llength $marked] > 0} {

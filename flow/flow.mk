@@ -136,6 +136,8 @@ views:
 	test -s $(VIEWS)/knoll_stx_rules.rst
 	$(PYTHON_EXE) $(KNOLL_ROOT)/scripts/pin_table.py $(VIEWS)/knoll_stx.lef --check > $(VIEWS)/pins.log 2>&1 || \
 		{ cat $(VIEWS)/pins.log; exit 1; }
+	$(PYTHON_EXE) $(KNOLL_ROOT)/scripts/spare_list.py $(VIEW_ODB) --out $(VIEWS)/knoll_stx_spares.txt \
+		> $(VIEWS)/spares.log 2>&1 || { cat $(VIEWS)/spares.log; exit 1; }
 
 # repair ECO on the finished database, timed with the sign-off's parasitics, as a variant of its own
 ECO_SPEF = $(KNOLL_ROOT)/build/signoff/knoll_stx/parasitics
@@ -159,3 +161,4 @@ eco:
 	$(ORFS_ECO) FLOW_VARIANT=$(ECO_VARIANT) KNOLL_PLAN=$(FLOW_BUILD)/plan/base run \
 		RUN_SCRIPT=$(KNOLL_ROOT)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=6_eco_markers
 	$(ORFS_ECO) FLOW_VARIANT=$(ECO_VARIANT) KNOLL_PLAN=$(FLOW_BUILD)/plan/base do-6_final.sdc do-6_report do-gds
+

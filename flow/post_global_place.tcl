@@ -168,3 +168,6 @@ global_connect
 estimate_parasitics -placement
 set lengths [lmap chain $ordered {llength $chain}]
 utl::info FLW 933 "Scan chains stitched by location: lengths $lengths."
+
+# spare cells, after the stitching so that they stay out of the chains
+source $::env(KNOLL_FLOW)/spares.tcl

@@ -139,6 +139,41 @@ def swire_shapes(net):
     return found
 
 
+def listed_dense(kit):
+    return set((kit / "rules/pin_dense_masters.txt").read_text().split()[0::2])
+
+
+def padding(block, dense, checked=None):
+    """Placed cells of the dense masters (only those named in checked, if given) with another cell within one
+    site in their row, as the count checked, the count of rows and the crowded pairs."""
+    rows = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not inst.isPlaced() or is_fill(master):
+            continue
+        box = inst.getBBox()
+        rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getName(), master.getName()))
+    site = block.getRows()[0].getSite().getWidth()
+    dbu = block.getDbUnitsPerMicron()
+    dense_cells = 0
+    crowded = []
+    for cells in rows.values():
+        cells.sort()
+        for index, (x_low, x_high, name, master) in enumerate(cells):
+            if master not in dense or (checked is not None and name not in checked):
+                continue
+            dense_cells += 1
+            neighbours = []
+            if index > 0:
+                neighbours.append((x_low - cells[index - 1][1], cells[index - 1][2]))
+            if index + 1 < len(cells):
+                neighbours.append((cells[index + 1][0] - x_high, cells[index + 1][2]))
+            for gap, other in neighbours:
+                if gap < site:
+                    crowded.append(f"{name} ({master}) and {other}, gap {gap / dbu:.2f} um")
+    return dense_cells, len(rows), crowded
+
+
 def crowd_dense_cell(block, dense):
     rows = {}
     for inst in block.getInsts():
@@ -226,40 +261,16 @@ def inspect(odb_path, kit, report, bad):
             signals = sum(1 for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND"))
             if signals >= MIN_SIGNAL_PINS:
                 dense[master.getName()] = signals
-    listed = set((kit / "rules/pin_dense_masters.txt").read_text().split()[0::2])
-    result["dense_list_difference"] = sorted(listed ^ set(dense))
+    result["dense_list_difference"] = sorted(listed_dense(kit) ^ set(dense))
 
     if bad is not None:
         result["bad"] = make_bad(block, tracks, dense, bad)
         Path(report).write_text(json.dumps(result))
         return
 
-    # item a, neighbours in each row
-    rows = {}
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or not inst.isPlaced() or is_fill(master):
-            continue
-        box = inst.getBBox()
-        rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getName(), master.getName()))
-    site = block.getRows()[0].getSite().getWidth()
-    dense_cells = 0
-    crowded = []
-    for cells in rows.values():
-        cells.sort()
-        for index, (x_low, x_high, name, master) in enumerate(cells):
-            if master not in dense:
-                continue
-            dense_cells += 1
-            neighbours = []
-            if index > 0:
-                neighbours.append((x_low - cells[index - 1][1], cells[index - 1][2]))
-            if index + 1 < len(cells):
-                neighbours.append((cells[index + 1][0] - x_high, cells[index + 1][2]))
-            for gap, other in neighbours:
-                if gap < site:
-                    crowded.append(f"{name} ({master}) and {other}, gap {gap / dbu:.2f} um")
-    result["a"] = {"checked": dense_cells, "masters": len(dense), "rows": len(rows), "violations": crowded}
+    # item a
+    dense_cells, rows, crowded = padding(block, dense)
+    result["a"] = {"checked": dense_cells, "masters": len(dense), "rows": rows, "violations": crowded}
 
     # items b and d, every shape of the block
     def on_reserved(low, high):

@@ -29,11 +29,11 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL: the bad input p
 
 .PHONY: own-checks check-reset-x check-reset-x-bad check-rules check-rules-bad check-clock-tree \
 	check-clock-tree-bad count-cells count-cells-bad check-scan check-scan-bad check-antennas check-antennas-bad \
-	check-index-copies check-index-copies-bad
+	check-index-copies check-index-copies-bad check-spares check-spares-bad
 
 own-checks: count-cells count-cells-bad check-reset-x check-reset-x-bad check-rules check-rules-bad \
 	check-clock-tree check-clock-tree-bad check-scan check-scan-bad check-antennas check-antennas-bad \
-	check-index-copies check-index-copies-bad
+	check-index-copies check-index-copies-bad check-spares check-spares-bad
 
 # four-state reset of the rtl
 check-reset-x:
@@ -65,6 +65,18 @@ check-rules-bad:
 	done
 	@grep -q "FAIL: item c: .* on TopMetal1 .* above Metal5" $(CHECKS)/rules_bad.log || \
 		{ echo "FAIL: item c passed a trunk wire on TopMetal1"; exit 1; }
+
+# spare cells
+check-spares:
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/check_spares.py $(CHECK_ODB)
+
+# one spare input left open, then one island short of a cell, each made in memory
+check-spares-bad:
+	mkdir -p $(CHECKS)
+	@$(call expect_failure,$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/check_spares.py $(CHECK_ODB) --bad open-input,\
+		$(CHECKS)/spares_open_input.log,"FAIL: ties: open input")
+	@$(call expect_failure,$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/check_spares.py $(CHECK_ODB) --bad missing-cell,\
+		$(CHECKS)/spares_missing_cell.log,"FAIL: mix: incomplete island")
 
 # clock tree, each corner and mode in a session of its own
 check-clock-tree:

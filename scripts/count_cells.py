@@ -15,10 +15,14 @@ TIMEOUT = 600
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 BUFFER = re.compile(r"^sg13g2_(buf|clkbuf)_\d+$")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
+SPARE = "spare_"
 
 
-def placed_kind(master):
+def placed_kind(inst):
+    master = inst.getMaster()
     name = master.getName()
+    if inst.getName().startswith(SPARE):
+        return "spares"
     if master.isBlock():
         return "macro"
     if master.isFiller() or name.startswith("sg13g2_fill"):
@@ -47,7 +51,7 @@ def dump(odb_path, out):
     kinds = Counter()
     unplaced = 0
     for inst in block.getInsts():
-        kinds[placed_kind(inst.getMaster())] += 1
+        kinds[placed_kind(inst)] += 1
         if not inst.isPlaced():
             unplaced += 1
     Path(out).write_text(json.dumps({"kinds": kinds, "unplaced": unplaced}))
@@ -111,11 +115,12 @@ def main():
             return 1
         data = json.loads(out.read_text())
     kinds = data["kinds"]
-    placed = sum(count for kind, count in kinds.items() if kind not in ("fill", "decap", "tap", "macro"))
+    placed = sum(count for kind, count in kinds.items() if kind not in ("fill", "decap", "tap", "macro", "spares"))
     detail = ", ".join(f"{kinds.get(kind, 0)} {kind}" for kind in
-                       ("logic", "buffer", "delay", "tie", "antenna", "macro", "fill", "decap", "tap"))
+                       ("logic", "buffer", "delay", "tie", "antenna", "spares", "macro", "fill", "decap", "tap"))
     print(f"placed {args.odb.name}: {detail}")
-    print(f"placed cells without fill, tap and decap: {placed}, and {kinds.get('macro', 0)} macros")
+    print(f"placed cells without fill, tap, decap and spares: {placed}, and {kinds.get('spares', 0)} spares and "
+          f"{kinds.get('macro', 0)} macros")
     if data["unplaced"]:
         print(f"FAIL: {data['unplaced']} instances are not placed")
         return 1

@@ -86,5 +86,18 @@ for inst in block.getInsts():
     y = int((die.yMax() - (box.yMin() + box.yMax()) / 2) * scale)
     pixels[max(0, y - 3):y + 4, max(0, x - 3):x + 4] = (0, 0, 0)
 
+# spare islands as green squares with a black rim
+islands = {}
+for inst in block.getInsts():
+    name = inst.getName()
+    if name.startswith("spare_"):
+        box = inst.getBBox()
+        islands.setdefault(name.split("_")[1], []).append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+for points in islands.values():
+    x = int((sum(point[0] for point in points) / len(points) - die.xMin()) * scale)
+    y = int((die.yMax() - sum(point[1] for point in points) / len(points)) * scale)
+    pixels[max(0, y - 4):y + 5, max(0, x - 4):x + 5] = (0, 0, 0)
+    pixels[max(0, y - 3):y + 4, max(0, x - 3):x + 4] = (0, 190, 0)
+
 write_png(args.png, pixels)
 print(f"wrote {args.png}: {args.width} x {height} px, {len(instances)} instances")

@@ -8,7 +8,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "build/signoff/knoll_stx/power/instances.tsv"
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-KINDS = ("clock buffers", "flip-flops", "SRAMs", "other buffers", "logic", "clock gates", "tie cells, diodes and fill")
+KINDS = ("clock buffers", "flip-flops", "SRAMs", "other buffers", "logic", "clock gates", "spares",
+         "tie cells, diodes and fill")
 
 # the tree step and the clock tree synthesis name their buffers and dummy loads this way
 CLOCK_TREE = re.compile(r"^(clkbuf|clkload)")
@@ -19,6 +20,8 @@ def kind_of(instance, cell):
         return "SRAMs"
     if not cell.startswith("sg13g2_"):
         raise ValueError(f"unknown cell {cell} of {instance}")
+    if instance.startswith("spare_"):
+        return "spares"
     if CLOCK_TREE.match(instance) and re.match(r"^sg13g2_(buf|inv)_\d+$", cell):
         return "clock buffers"
     if re.match(r"^sg13g2_s?dfr", cell) or re.match(r"^sg13g2_dl[hl]", cell):

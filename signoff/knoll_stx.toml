@@ -131,3 +131,8 @@ built = "build/views/knoll_stx_func.sdc"
 [[rebuilt]]
 committed = "views/knoll_stx_shift.sdc"
 built = "build/views/knoll_stx_shift.sdc"
+
+# spare cells by island, from the final layout (scripts/spare_list.py)
+[[rebuilt]]
+committed = "views/knoll_stx_spares.txt"
+built = "build/views/knoll_stx_spares.txt"
