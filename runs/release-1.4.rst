@@ -73,6 +73,8 @@ The build was not one uninterrupted ``make signoff`` from a clean checkout. It w
 
 A clean clone of c0cede4 was started beside step 2 to confirm that the stages reproduce from an empty build; it was stopped in its detailed route to free cores for the sign-off runs, so no clean build of the final commit was made. Every stage up to the finished database ran at the thread counts that ``make signoff`` pins, so an empty build of 40fda39 runs the same steps with the same inputs; that was not run.
 
+An empty build was made later (run r27): one ``make signoff`` in a clean clone of 77c5a8c, whose flow equals 40fda39's, gave every database of this build byte for byte, the final GDS equal apart from its dates, the committed views, and SIGNOFF PASS with 31 checks passed in its own release run. The three steps above therefore left nothing in the result that the commit does not rebuild.
+
 The closure ECO of step 2::
 
     [INFO FLW-0979] 6_eco_round1: setup 0.479 ns, hold 0.053 ns, 0 slew and 0 capacitance violators.

@@ -326,3 +326,23 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 0 (sign-off)
      - 2,335,692 (sign-off)
      - release-1.4.rst
+   * - r27 release 1.4 from an empty build
+     - 77c5a8c
+     - one ``make signoff`` from an empty build: every database of 1.4's build byte for byte, GDS and SPEF equal apart from their dates, views equal; SIGNOFF PASS, 31 passed, in its release run
+     - +0.616
+     - 0.0
+     - +0.053
+     - 0
+     - 0 (sign-off)
+     - 2,335,692 (sign-off)
+     - r27-empty-build-1.4.rst
+   * - r28 trial of the spare cells
+     - 50f8a47 (the flow tried)
+     - 1.4's placement with spares, through the tree and global route: 109 islands at 140 um; the accumulator's final gates late, 530 delay stages, and 95 with the wide gates fed one trunk level up
+     - +0.48 (global route, estimate)
+     - 0.0
+     - +0.13 (slow, estimate)
+     - 0
+     - not run
+     -
+     - r28-trial-spares.rst
