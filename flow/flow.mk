@@ -162,3 +162,21 @@ eco:
 		RUN_SCRIPT=$(KNOLL_ROOT)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=6_eco_markers
 	$(ORFS_ECO) FLOW_VARIANT=$(ECO_VARIANT) KNOLL_PLAN=$(FLOW_BUILD)/plan/base do-6_final.sdc do-6_report do-gds
 
+# metal-only ECO on the released database, as a variant of its own: the spares that ECO_PATCH names are
+# connected and only the changed nets routed again (flow/eco_metal.tcl); METAL_FROM holds the start's 6_final.odb
+# and its constraints
+METAL_VARIANT ?= metal
+METAL_FROM ?= $(ECO_RESULTS)
+METAL_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/knoll_stx/$(METAL_VARIANT)
+METAL_CORES ?= 4
+ORFS_METAL = $(ORFS_AT) NUM_CORES=$(METAL_CORES) FLOW_VARIANT=$(METAL_VARIANT) KNOLL_PLAN=$(FLOW_BUILD)/plan/base
+.PHONY: eco-metal
+eco-metal:
+	@test -f "$(ECO_PATCH)" || { echo "eco-metal: ECO_PATCH must name a patch file"; exit 1; }
+	mkdir -p $(METAL_RESULTS)
+	cp $(METAL_FROM)/6_final.odb $(METAL_RESULTS)/6_eco_start.odb
+	cp $(METAL_FROM)/6_final.sdc $(METAL_FROM)/6_1_fill.sdc $(METAL_RESULTS)/
+	cp $(ECO_PATCH) $(METAL_RESULTS)/eco.patch
+	$(ORFS_METAL) run RUN_SCRIPT=$(KNOLL_ROOT)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_eco_metal \
+		ECO_PATCH=$(METAL_RESULTS)/eco.patch
+	$(ORFS_METAL) do-6_report do-gds
