@@ -111,3 +111,7 @@ The plan was reviewed before design work against the requirements, by working co
      - H
      - A guard band of 5% of the period, +0.42 ns of setup at the slow corner in every mode, as sign-off goals, and a data-net transition limit of 0.75 ns in both SDCs. The DP keeps a copy of its issue index for each table it selects from (plan, section DP pass), ``sg13g2_buf_1`` is out of the flow's cells, and the flow's repairs and the closure ECO work to +0.5 ns.
      - run r23 (the endpoints of 1.3), runs r24 to r26 (trials), release 1.4's sign-off goals ``setup_slack_func_slow_1p08V_125C_ns`` and ``setup_slack_shift_slow_1p08V_125C_ns``
+   * - 26. The layout had no spare cells, so any change of function after the masks were made would have needed a new base-layer release and every mask again. Release 1.4 was also built in three restarts, and no run had shown that its commit rebuilds its layout.
+     - H
+     - Islands of 13 spare cells in the base layers, tied low, with every flip-flop within 150 um of a complete island (plan, section Spare cells), and a metal-only ECO stage that connects them (``make eco-metal``). Every release is built by one ``make signoff`` from an empty build, and release 1.4's empty build gave its databases byte for byte.
+     - ``make check-spares`` and its two bad inputs; the sign-off's ``frozen`` check with ``keep = base_layers`` on the ECO's trial (run r29); run r27

@@ -3,6 +3,11 @@ knoll-stx integration notes
 
 knoll-stx is delivered as a hard macro in IHP SG13G2: its GDS, a LEF abstract, a Liberty timing model for each of the slow, typical and fast corners, the final netlist, SPEF for each corner and the SDC of each mode. This document gives what the chip must provide and what it may use over the block. Every figure below names the run that made it. The figures are those of release 1.3 (commit f54aa46, runs/release-1.3.rst), which is signed off and whose clean build equals release 1.2's (commit d158348, runs/release-1.2.rst) byte for byte in its databases, views, timing reports and power. Its views are the ones committed in ``views/``: the layout of run r21's trial T7 (runs/r21-clock-tree-trials.rst), which is release 1.1's placement with the clock tree sized to its load, taken through the flow's route and the closure ECO, and which ``make signoff`` rebuilt byte for byte in a clean clone of d158348. Release 1.3's release run gives SIGNOFF PASS, where 1.2's failed on the bench's mutant bar alone, because 1.3's bench also checks the SRAMs' activity. Its layout passes the four product rules and the project's antenna check. Release 1.1 (commit 560985f, runs/release-1.1.rst) carries the views of runs r17 and r18, and the integration notes at commit 025693e give their figures. The port timing and clock arcs below were read from its timing models by ``scripts/view_figures.py``.
 
+Release 1.5
+-----------
+
+Release 1.5 carries a new layout with spare cells in its base layers (runs/release-1.5.rst), built by one ``make signoff`` from an empty build, and its views are committed in ``views/``. The outline, pins, supplies, modes, SDCs, exceptions and port budgets are those of 1.4. For the chip, the timing models change with the new placement and tree. ``make check-clock-tree`` on the final layout gives the clk registers' insertion at 1.828 to 2.201 ns at slow (1.4: 1.923 to 2.259 ns), 1.162 to 1.401 ns at typical and 0.792 to 0.951 ns at fast, and the memory clock pins' at 1.089 to 1.172 ns at slow (1.4: 1.151 to 1.319 ns). The spares and the metal-only ECO that uses them are described in section Spare cells. Release 1.4's figures below stand for the rest, since 1.5 keeps its RTL, constraints and outline.
+
 Release 1.4
 -----------
 
@@ -614,6 +619,33 @@ Every flip-flop is a scan flip-flop, on one of nine chains stitched by location.
 The lengths are those of the flow's scan chain report and of ``make check-scan``, which shifted a pattern through every chain of the release 1.2 netlist and got each back after exactly its length (1,223 shift cycles in all). The chains are the same as in r14, r16 and r17.
 
 ``test_mode`` and ``scan_en`` must be held low in functional use. For scan shift both are held high for the whole shift, both clocks run at 40 ns, and ``rst_n`` and ``cfg_rst_n`` are held high. ``scan_en`` drives the test enable of every clock gate, so every clock gate is open while shifting. ``scan_in`` and ``scan_out`` are timed with 25% of their chain's clock period outside the block in both modes.
+
+Spare cells
+-----------
+
+The block carries spare cells in its base layers, so that a change of function found after the masks are made can be done in the metal layers alone. They stand in islands of 13 cells each: a scan flip-flop (``sg13g2_sdfrbpq_1``) with a ``sg13g2_mux2_1`` for a load enable, a ``nand2``, a ``nor2``, an ``a21oi``, an ``o21ai``, an ``xor2``, an inverter, an ``sg13g2_buf_8`` for a rerouted long net, three ``sg13g2_tielo`` and one ``sg13g2_tiehi`` (doc/plan.rst, section Spare cells, gives the mix and the rules that place the islands). The islands cover the whole standard-cell area, more closely where the logic is dense, and every flip-flop of the design lies within 150 um (Manhattan) of the centre of a complete island.
+
+Every spare input is tied low by a tie cell of its own island, every output is open, and the flip-flop's reset is held active, so it holds 0. The spares draw leakage only, take no part in the clock tree or the scan chains, and are counted apart by ``make count-cells`` and ``make power-split``. ``views/knoll_stx_spares.txt`` lists every spare with its master, island and place, and ``make check-spares`` checks the mix, the placement and padding, the ties and the reach on the final database.
+
+A metal-only change is made with ``make eco-metal ECO_PATCH=FILE`` on the released database (``flow/eco_metal.tcl``, a flow variant of its own, ``metal`` unless ``METAL_VARIANT`` names another). The patch names the spares to use and the nets to connect them to, one change a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Change
+   * - ``connect INST PIN NET``
+     - a spare's input, taken off its tie net, onto ``NET``
+   * - ``output INST PIN NET``
+     - a spare's output onto ``NET``, which the line creates if it does not exist
+   * - ``move-load INST PIN NET``
+     - an input of any cell, from its net onto ``NET``
+   * - ``disconnect INST PIN``
+     - a spare's input back onto a tie net of its island, or a spare's output left open
+   * - ``reroute NET``
+     - a routed net routed again with the changed nets, where its wire lies over a spare's pin
+
+The stage refuses any other word, a missing name, a pin of the wrong direction, a supply net, and a changed net left with no driver or with two. It routes only the nets whose pins changed, and those named by ``reroute``, while every other net is held as it is, and it fails if any other net's wiring changed or a routed net has a shape on TopMetal2 or on a reserved Metal5 track. No cell is added, moved or resized, and fill stays in place, so the base layers are those of the release. A spare's pins are open in the release, so another net's wire may run over one of them; the router then reports it beside the changed net, and a ``reroute`` line for that net clears it. The stage then writes the GDS, the netlist and the reports of the variant, and ``make views VIEW_ODB=... VIEW_GDS=...`` writes its views. The sign-off's ``frozen`` check, with ``keep = base_layers`` and the release's database as its start, shows that the base layers are unchanged (run r29). The stage does no timing of its own, so the change's timing is the sign-off's. ``make check-spares`` judges a release database only: on a patched one the spares in use fail its tie item.
 
 Views and how to rebuild them
 -----------------------------

@@ -385,7 +385,7 @@ The ``clk`` tree is built by ``flow/clock_tree.tcl`` before the tree builder run
 - The trunk is a binary tree along the band, 62% of the way up from the south row, above the backpointer macro. The centre node feeds nodes at one and three quarters of the core's width, and so on to eight taps at (2k + 1)/16 of the width, 521 um apart. Every tap sees the same buffer count and the same wire length, so the trunk needs no balancing of its own. Its horizontal wires run on Metal5 between the reserved tracks, and its drops on Metal4. The trunk nodes, which drive 140 to 340 fF of wire and pins, are ``sg13g2_buf_16``; the taps, which drive 62 fF to the roots of their trees, are ``sg13g2_buf_8`` (loads as extracted on release 1.1, run r20).
 - Every register and every narrow clock gate is connected to the tap of its eighth of the core. Below each tap the tree builder grows the leaves, in clusters of at most eight sinks (the kit's fanout limit) with repeaters at most 200 um apart, and it also grows the tree below each clock gate. The clock gates are part of the tree, with ``scan_en`` on their test enable.
 - The builder's cells are sized to their loads (``flow/config.mk``): ``sg13g2_buf_4`` for the leaves and the levels, ``sg13g2_buf_8`` at the root of each tree, and no dummy loads. A leaf drives at most eight clock pins of about 2.9 fF and 20 to 50 fF of wire, which ``sg13g2_buf_4`` drives with 76 ps of transition at typical, at a quarter of the internal energy of ``sg13g2_buf_16``. Release 1.1's builder, given no buffer list, took ``sg13g2_buf_16`` for every one of its 2,814 buffers and added 248 dummy loads, and that tree drew 22.6 mW of the workload's 71.1 mW (run r20).
-- The nine memory clock pins and the wide clock gates (more than 32 registers: the capture gate of each ring slot, the data gate of each pair and the gates of the final accumulators) are fed from the node above their tap. Each has an ``sg13g2_buf_8`` in front of it, fed through a branch node that serves at most eight of them. A memory thus sees the clock one leaf tree earlier than its registers, which the read path into the capture registers needs (about 1.3 ns of the period remain after the read data) and which also covers the macros' 0.34 to 0.41 ns of input hold at the fast corner. No delay chain is used at the root.
+- The nine memory clock pins and the wide clock gates (more than 32 registers: the capture gate of each ring slot, the data gate of each pair and the gates of the final accumulators) each have an ``sg13g2_buf_8`` in front of them, fed through a branch node that serves at most eight of them. A memory's branch node hangs on the trunk node above its tap, and a wide gate's on the trunk node one level higher, since the trees below the wide gates are the deepest of the block: fed from the node above the tap, the accumulator's final gates came 0.13 to 0.32 ns after the median on the placement with spare cells, and the leaf balancing padded 504 leaves (run r28). An early gate gets a balancing stage at its own clock pin instead. A memory thus sees the clock one leaf tree earlier than its registers, which the read path into the capture registers needs (about 1.3 ns of the period remain after the read data) and which also covers the macros' 0.34 to 0.41 ns of input hold at the fast corner. No delay chain is used at the root.
 - After the tree builder, ``flow/clock_leaves.tcl`` splits each leaf cluster whose registers lie on both sides of a macro: the registers on the far side get a buffer of their own, fed from the same net, or the buffer moves to them when none is left on its side. The builder clusters by distance alone, and one cluster of 1.1 ran from its buffer south of the backpointer macro to five registers north of it across the macro on TopMetal1. The builder places a repeater on a level's wire only every 200 um, so that levels with shorter segments merge into one net; the same step splits the loads of any clock net that drives more than eight cells (the kit's fanout limit) into groups of at most eight, by halving the longer side of their box, each group behind a new ``sg13g2_buf_4``. It then sizes up any tree cell whose output transition at the slow corner exceeds 0.15 ns (about 0.10 ns at typical, against the clock-pin limit of 0.15 ns at typical), since the builder's own sizing left a few leaves with long wires on ``sg13g2_buf_4``. Before all this, each free-running leaf of fewer than four registers hands them to the nearest leaf of the same parent net that then has eight at most, all within 100 um in x and y, and its buffer goes: the builder clusters within 50 um, and left 73 such leaves on release 1.3 where registers lie sparse (run r26).
 - ``flow/clock_balance.tcl`` then pads each branch below a tap or a wide gate whose registers arrive more than 80 ps before the median of all registers at the slow corner, with ``sg13g2_buf_8`` at the branch's root. Taps with few registers (the ends of the core) and the wide gates near the core's ends need this. With buffers sized to their loads a level of the builder's tree costs about 0.2 ns at the slow corner, and the builder puts sibling leaves up to a level apart, so that the registers of one tree spread by up to 0.3 ns. The same script therefore gives every clock net whose registers' mean arrival lies more than 0.25 ns ahead of the latest net's a delay stage, in rounds: an ``sg13g2_buf_2`` in front of a leaf buffer that drives registers alone, or an ``sg13g2_buf_4`` between a cell and its registers where the cell also drives buffers. A leaf buffer larger than ``sg13g2_buf_4`` that drives registers alone is taken one size down instead, and goes back if its transition then exceeds 0.15 ns; the builder gives the trees below the clock gates ``sg13g2_buf_8`` leaves. Since every leaf is padded against the latest, a late branch costs a stage on most leaves: ahead of the leaf rounds, each branch whose registers arrive more than 0.10 ns after the median has the builder's cells above its leaves taken one size up, in up to two rounds. On the placement of release 1.4 the accumulator's final gates and the gate tree of tap 4 came 0.17 to 0.21 ns after the median, and without this step the balancing padded 1,189 of 1,723 leaves (run r26).
 - Every net above the leaf level routes on Metal4 and Metal5 only. The global router gives that range to clock nets that drive no register clock pin. It takes a clock gate's clock pin for a register's, so every net above the leaf level is routed again with the range set explicitly (``route_trunks_high`` in ``flow/kit/clock_layers.tcl``).

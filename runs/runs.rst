@@ -346,3 +346,23 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - not run
      -
      - r28-trial-spares.rst
+   * - r29 metal-only ECO tried on release 1.5
+     - cf7f537
+     - a nand and an inverter of island i028 put in front of ``_75768_`` on a scratch copy of 1.5's final database: 7 nets routed with every other net held, 0 router markers; the sign-off's frozen (16 of 16, base layers unchanged), routing and antenna checks pass
+     -
+     -
+     -
+     -
+     - 0 (sign-off)
+     -
+     - r29-metal-eco.rst
+   * - release 1.5, spare cells in the base layers
+     - d9751e6
+     - SIGNOFF PASS in the release run, 31 passed, both setup goals met; built by one ``make signoff`` from an empty build of 50f8a47; 113 spare islands of 1,469 cells, every flip-flop within 142.1 um of one; no endpoint under +0.42 ns; workload 58.676 mW, clock buffers 10.717 mW, skew 0.373 ns at slow
+     - +0.503
+     - 0.0
+     - +0.045
+     - 0
+     - 0 (sign-off)
+     - 2,355,285 (sign-off)
+     - release-1.5.rst

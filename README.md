@@ -2,11 +2,28 @@
 
 knoll-stx is the stixel extractor of a low-cost stereo camera ECU: a hard block in IHP SG13G2 at 120 MHz that takes the stereo matcher's binned matching costs column by column and returns, for every stixel column, a 64-bit descriptor with the free-space base disparity, the base and top rows and the stixel's cost. The base disparity comes from a dynamic program over columns decided five columns late, and the top row from a one-dimensional program over the column's rows. The block holds eight 512x64 SRAMs as a ring of column slices and one 64x64 SRAM of backpointers.
 
-![routed layout of release 1.4, the closure ECO's final database: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black](runs/img/release-1.4-eco.png)
+![routed layout of release 1.5, the closure ECO's final database: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black, spare islands green](runs/img/release-1.5-eco.png)
 
-The block is **signed off at release 1.4, commit 40fda39** (runs/release-1.4.rst). The release run on its build, `signoff run signoff/knoll_stx.toml --release`, gave **SIGNOFF PASS** with 31 checks passed and nothing open, with the two new setup goals met. The build was not one `make signoff` from an empty checkout: it started from a clean clone of commit 90138bc and went on in two restarts, each from the stage whose inputs the next commit changed (the closure ECO's slew step at c0cede4, its marker step at c9920b8), and no empty build of 40fda39 was run (runs/release-1.4.rst, section What ran).
+The block is **signed off at release 1.5, commit d9751e6** (runs/release-1.5.rst). It was built by one `make signoff` from an empty build of commit 50f8a47, with nothing restarted, and d9751e6 adds only its views and `runs/signoff.csv`. The release run on that build, `signoff run signoff/knoll_stx.toml --release`, gave **SIGNOFF PASS** with 31 checks passed and nothing open, both setup goals and the power goal met.
 
-Release 1.4 keeps a setup guard band of 5% of the clk period, +0.42 ns at the slow corner in both modes, as margin for the coupling delay that the sign-off does not time, and a data-net transition limit of 0.75 ns in both SDCs (`set_max_transition`). On 1.3 every endpoint under the band was a fan-out through chains of placement buffers, most with `sg13g2_buf_1` stages, and 26 of the 70 started at the DP's issue index (run r23). The DP now keeps a copy of the index for each table it selects from: one-hot for the distance table and the accumulator, binary for each state bank (doc/plan.rst, section DP pass; `make check-index-copies` proves every copy equal to the index). `sg13g2_buf_1` is out of the flow's cells, the flow's setup repairs and the closure ECO work to +0.5 ns, and the clock tree's balancing sizes up late branches and takes early leaves down instead of padding them (runs r24 to r26):
+Release 1.5 carries spare cells in its base layers, so that a change of function after the masks are made needs new metal masks only: 113 islands of 13 cells (a scan flip-flop with a `mux2` for its load enable, `nand2`, `nor2`, `a21oi`, `o21ai`, `xor2`, an inverter, an `sg13g2_buf_8`, three tie-low and one tie-high cell), 1,469 cells, 2.51% of the placed cells, with every flip-flop within 150 um of a complete island (doc/plan.rst, section Spare cells; `make check-spares`; `views/knoll_stx_spares.txt` lists them). `make eco-metal ECO_PATCH=FILE` connects spares on the released database and routes only the changed nets; its try on 1.5 with two gates passed the sign-off's `frozen` check with the base layers unchanged (run r29; integration notes, section Spare cells). The wide clock gates are now fed one trunk level higher, which kept the leaf balancing to 40 stages with the spares in place (run r28). The flow's messages each have their own number, listed in doc/flow_messages.rst.
+
+| Figure | Target | 1.4 (40fda39) | 1.5 (d9751e6) |
+|---|---|---|---|
+| clk setup, slow, func | at least +0.42 ns (sign-off goal) | +0.616 ns | **+0.503 ns** |
+| the register crossing's bound, slow, shift | at least +0.42 ns (sign-off goal) | +1.860 ns | **+1.632 ns** |
+| endpoints under +0.42 ns at slow (`make endpoint-table`) | none | none | none |
+| data-net transition at slow | at most 0.75 ns | 0.727 ns | no pin over the limit |
+| hold | at least 0 at every corner | +0.053 ns at fast | +0.045 ns at fast |
+| workload power, typical, func | at most 60.0 mW (goal `power_mw`) | 58.047 mW | 58.676 mW |
+| clock buffers (`make power-split`) | at most 12.0 mW | 10.085 mW | 10.717 mW |
+| clk skew at slow, clock-pin transition at typical | at most 0.40 ns, 150 ps | 0.336 ns, 134 ps | 0.373 ns, 111 ps |
+| spares (`make check-spares`) | 1.5 to 3% of placed cells, every flip-flop within 150 um | none | 2.51%, worst 142.1 um |
+| built by | one `make signoff` from an empty build | three restarted steps (an empty build later, run r27) | one `make signoff` from an empty build |
+
+Release 1.4 (commit 40fda39, runs/release-1.4.rst) stays the fallback, signed off and buildable from its commit; its views are at that commit. It was built in three restarted steps, and an empty build made since (run r27, one `make signoff` in a clean clone of 77c5a8c, whose flow equals 40fda39's) gave every one of its databases byte for byte, its GDS equal apart from the dates, its committed views, and SIGNOFF PASS with 31 checks passed in its own release run.
+
+Release 1.4 brought a setup guard band of 5% of the clk period, +0.42 ns at the slow corner in both modes, as margin for the coupling delay that the sign-off does not time, and a data-net transition limit of 0.75 ns in both SDCs (`set_max_transition`). On 1.3 every endpoint under the band was a fan-out through chains of placement buffers, most with `sg13g2_buf_1` stages, and 26 of the 70 started at the DP's issue index (run r23). The DP now keeps a copy of the index for each table it selects from: one-hot for the distance table and the accumulator, binary for each state bank (doc/plan.rst, section DP pass; `make check-index-copies` proves every copy equal to the index). `sg13g2_buf_1` is out of the flow's cells, the flow's setup repairs and the closure ECO work to +0.5 ns, and the clock tree's balancing sizes up late branches and takes early leaves down instead of padding them (runs r24 to r26):
 
 | Figure | Target of 1.4 | 1.3 (f54aa46) | 1.4 |
 |---|---|---|---|
@@ -20,7 +37,7 @@ Release 1.4 keeps a setup guard band of 5% of the clk period, +0.42 ns at the sl
 | clk skew at slow, clock-pin transition at typical | at most 0.40 ns, 150 ps | 0.360 ns, 89.7 ps | 0.336 ns, 134 ps |
 | `sg13g2_buf_1` in the layout | | 8,149 | none |
 
-Release 1.3 (commit f54aa46, runs/release-1.3.rst) stays the fallback, signed off and buildable from its commit; its views are at that commit.
+Release 1.3 (commit f54aa46, runs/release-1.3.rst) is signed off and buildable from its commit; its views are at that commit.
 
 Release 1.2 sizes the clock tree to its load (runs r20 and r21). On 1.1 the tree builder, given no buffer list, took `sg13g2_buf_16` for every one of its 2,814 buffers, and the tree drew 22.6 of the workload's 71.1 mW. The builder now takes `sg13g2_buf_4` for its leaves and levels and `sg13g2_buf_8` for its roots, with no dummy loads and repeaters every 200 um, and the flow splits a leaf cluster across the backpointer macro by its sides, splits nets over the fanout of eight, sizes tree cells to 0.15 ns of transition at slow and pads early leaves to within 0.25 ns of the latest. The clean rebuild of 1.2 gave run r21's trial T7 byte for byte, from the placement (which is 1.1's) to the ECO's database, the views, the timing reports and the power:
 
@@ -86,18 +103,19 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's lock, design, bench and mutant checks, the flow through global placement with its constraint, macro and supply checks, the floorplan check and its bad-input case, and the early sign-off on the placed database |
+| `make ci` | the test command: model tests, the flow message and spare mix checks with their bad inputs, sign-off's lock, design, bench and mutant checks, the flow through global placement with its constraint, macro and supply checks, the floorplan check and its bad-input case, and the early sign-off on the placed database |
 | `make bench` | the bench runs on the RTL through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow, stage by stage, under `build/flow/`; `make grt` also routes the clock nets above the leaf level first and writes them held (`flow/route_tree_first.tcl`) |
 | `make early` | the early sign-off on the globally placed database |
 | `make signoff` | the flow to GDS (4 threads a stage, `PLACE_CORES` and `FLOW_CORES`, and 8 for the detailed route, `ROUTE_CORES`), the closure ECO (`ECO_CORES`, 8), the hand-off views, the whole sign-off run, which holds the committed views to those just built, and the project's own checks, then the power by cell kind and the clock tree by level |
 | `make eco` | the closure ECO on the routed database (`flow/eco_closure.tcl`: antennas, slew, capacitance, setup and hold, then a detailed route bounded at 16 passes, in up to four rounds while timing, antennas or falling router markers call for one, each after the first timed with an extraction made in a session of its own and scaled per corner; then `flow/eco_tree_layers.tcl` routes again on Metal4 and Metal5, alone, the clock nets above the leaf level that the ECO's routes took below Metal4), as the flow variant `eco` or the one that `ECO_VARIANT` names; `ECO_SCRIPT=$PWD/flow/eco_repair.tcl` runs the ECO that made the adopted layout of r07 (sign-off on a variant: `signoff run signoff/knoll_stx.toml -D variant=NAME`) |
-| `make own-checks` | the four-state reset check, the product-rule report, skew and insertion by corner and mode, the cell counts, the scan shift through every chain, the kit's antenna deck on the GDS with each layer's protection counted on its own, and the proof that the DP's copies of its issue index equal the index (`check-index-copies`, SymbiYosys on the RTL), each with its bad-input case |
+| `make eco-metal ECO_PATCH=FILE` | a metal-only ECO on the released database as the flow variant `metal` (`flow/eco_metal.tcl`): the patch's spares connected, only the changed nets routed with every other net held, then the report, netlist and GDS (integration notes, section Spare cells) |
+| `make own-checks` | the spare cells' mix, ties, padding and reach (`check-spares`), the four-state reset check, the product-rule report, skew and insertion by corner and mode, the cell counts, the scan shift through every chain, the kit's antenna deck on the GDS with each layer's protection counted on its own, and the proof that the DP's copies of its issue index equal the index (`check-index-copies`, SymbiYosys on the RTL), each with its bad-input case |
 | `make endpoint-table` | the setup endpoints under +0.42 ns at the slow corner in each mode, one worst path each, grouped by launching and capturing unit and by cause (`scripts/endpoint_table.tcl` and `scripts/endpoint_table.py`, from the final layout and the sign-off's extraction, writing `build/checks/endpoints/`), run after `make signoff` |
 | `make power-split` | the workload's power from the sign-off's run in `build/signoff/knoll_stx`, by cell kind (`scripts/power_split.py`); `make signoff` runs it last |
 | `make clock-tree-report` | the clock trees by level, with each level's masters, loads and workload power, the leaf clusters' fan-out, the clock gates with their registers and enable duty, and the free-running register groups, from the sign-off's layout, extraction, activity and power (`scripts/clock_tree_report.py`, writing `build/checks/clock_tree_report.rst`); `make signoff` runs it after the power split |
-| `make views` | GDS, LEF abstract with the reserved Metal5 tracks open (its pins checked against their sides and layers), a Liberty model per corner, the netlist, SPEF per corner, the SDC of each mode and the product-rule report, under `build/views/`; the LEF, the Liberty models and the SDCs are committed in `views/` |
+| `make views` | GDS, LEF abstract with the reserved Metal5 tracks open (its pins checked against their sides and layers), a Liberty model per corner, the netlist, SPEF per corner, the SDC of each mode, the product-rule report and the list of spare cells, under `build/views/`; the LEF, the Liberty models, the SDCs and the spare list are committed in `views/` |
 
 `build/` is the only place where anything is written.
 
@@ -113,5 +131,5 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | the sign-off configuration and the locked limits; a pending list stands here only while an item is open |
 | `doc/` | plan, interface, integration notes and design review |
-| `views/` | the committed hand-off views: LEF abstract, Liberty models and SDCs, generated by `make views` |
+| `views/` | the committed hand-off views: LEF abstract, Liberty models, SDCs and the spare list, generated by `make views` |
 | `runs/` | the run table and a record of each run that decided something |
