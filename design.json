@@ -3,6 +3,7 @@
   "files": [
     "rtl/stx_sync.sv",
     "rtl/stx_reset_sync.sv",
+    "rtl/stx_clear_sync.sv",
     "rtl/stx_clock_gate.sv",
     "rtl/stx_ring_sram.sv",
     "rtl/stx_bp_sram.sv",

@@ -27,8 +27,10 @@ module knoll_stx #(
 
   logic clk_rst_n;
   logic cfg_domain_rst_n;
-  logic cfg_rst_clk_n;
-  logic handshake_rst_n;
+  logic cfg_clear_n;
+  logic rst_clk_clear_n;
+  logic cfg_rst_clk_clear_n;
+  logic handshake_clear_n;
 
   logic         run;
   logic [9:0]   frame_width;
@@ -135,63 +137,79 @@ module knoll_stx #(
     .rst_n     (cfg_domain_rst_n)
   );
 
-  stx_reset_sync u_cfg_clk_reset_sync (
+  // synchronous clears of the register crossing's two halves
+  stx_clear_sync u_cfg_clear_sync (
+    .clk       (cfg_clk),
+    .arst_n    (cfg_rst_n),
+    .test_mode (test_mode),
+    .clear_n   (cfg_clear_n)
+  );
+
+  stx_clear_sync u_rst_clk_clear_sync (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .clear_n   (rst_clk_clear_n)
+  );
+
+  stx_clear_sync u_cfg_rst_clk_clear_sync (
     .clk       (clk),
     .arst_n    (cfg_rst_n),
     .test_mode (test_mode),
-    .rst_n     (cfg_rst_clk_n)
+    .clear_n   (cfg_rst_clk_clear_n)
   );
 
-  assign handshake_rst_n = clk_rst_n & cfg_rst_clk_n;
+  assign handshake_clear_n = rst_clk_clear_n & cfg_rst_clk_clear_n;
 
   // register port
   stx_cfg_port u_cfg_port (
-    .cfg_clk    (cfg_clk),
-    .cfg_rst_n  (cfg_domain_rst_n),
-    .cfg_req    (cfg_req),
-    .cfg_we     (cfg_we),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_ack    (cfg_ack),
-    .cfg_rdata  (cfg_rdata),
-    .port_req   (port_req),
-    .port_we    (port_we),
-    .port_addr  (port_addr),
-    .port_wdata (port_wdata),
-    .port_ack   (port_ack),
-    .port_rdata (port_rdata)
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_domain_rst_n),
+    .cfg_clear_n (cfg_clear_n),
+    .cfg_req     (cfg_req),
+    .cfg_we      (cfg_we),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_ack     (cfg_ack),
+    .cfg_rdata   (cfg_rdata),
+    .port_req    (port_req),
+    .port_we     (port_we),
+    .port_addr   (port_addr),
+    .port_wdata  (port_wdata),
+    .port_ack    (port_ack),
+    .port_rdata  (port_rdata)
   );
 
   stx_regs #(
     .LANES (LANES)
   ) u_regs (
-    .clk              (clk),
-    .rst_n            (clk_rst_n),
-    .handshake_rst_n  (handshake_rst_n),
-    .scan_en          (scan_en),
-    .port_req         (port_req),
-    .port_we          (port_we),
-    .port_addr        (port_addr),
-    .port_wdata       (port_wdata),
-    .port_ack         (port_ack),
-    .port_rdata       (port_rdata),
-    .in_frame         (in_frame),
-    .frame_error      (frame_error),
-    .ingress_idle     (ingress_idle),
-    .dp_busy          (dp_busy | traceback_busy),
-    .decision_empty   (decision_empty),
-    .height_idle      (height_idle),
-    .egress_empty     (egress_empty),
-    .run              (run),
-    .frame_width      (frame_width),
-    .penalty_slope    (penalty_slope),
-    .penalty_shift    (penalty_shift),
-    .penalty_clip     (penalty_clip),
-    .height_threshold (height_threshold),
-    .ground_table     (ground_table),
-    .top_table        (top_table),
-    .base_table       (base_table),
-    .distance_table   (distance_table)
+    .clk               (clk),
+    .rst_n             (clk_rst_n),
+    .handshake_clear_n (handshake_clear_n),
+    .scan_en           (scan_en),
+    .port_req          (port_req),
+    .port_we           (port_we),
+    .port_addr         (port_addr),
+    .port_wdata        (port_wdata),
+    .port_ack          (port_ack),
+    .port_rdata        (port_rdata),
+    .in_frame          (in_frame),
+    .frame_error       (frame_error),
+    .ingress_idle      (ingress_idle),
+    .dp_busy           (dp_busy | traceback_busy),
+    .decision_empty    (decision_empty),
+    .height_idle       (height_idle),
+    .egress_empty      (egress_empty),
+    .run               (run),
+    .frame_width       (frame_width),
+    .penalty_slope     (penalty_slope),
+    .penalty_shift     (penalty_shift),
+    .penalty_clip      (penalty_clip),
+    .height_threshold  (height_threshold),
+    .ground_table      (ground_table),
+    .top_table         (top_table),
+    .base_table        (base_table),
+    .distance_table    (distance_table)
   );
 
   // stream in

@@ -1,6 +1,7 @@
 module stx_cfg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        cfg_clear_n,
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [7:0]  cfg_addr,
@@ -18,9 +19,13 @@ module stx_cfg_port (
   logic req_pin;
   logic ack_sync;
   logic answer;
+  logic acked;
 
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
+  // the cfg_clk half is cleared synchronously, so it changes only at rising
+  // edges of cfg_clk, and so do the load enables of the held registers; at
+  // the third edge after cfg_rst_n falls the clk half has already been cleared
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_clear_n) begin
       req_pin <= 1'b0;
     end else begin
       req_pin <= cfg_req;
@@ -40,7 +45,7 @@ module stx_cfg_port (
 
   stx_sync u_ack_sync (
     .clk      (cfg_clk),
-    .rst_n    (cfg_rst_n),
+    .clear_n  (cfg_clear_n),
     .async_in (port_ack),
     .sync_out (ack_sync)
   );
@@ -48,30 +53,39 @@ module stx_cfg_port (
   assign answer = port_req & ack_sync;
 
   // request and acknowledge
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_clear_n) begin
       port_req <= 1'b0;
-      cfg_ack  <= 1'b0;
+      acked    <= 1'b0;
     end else begin
       if (answer) begin
         port_req <= 1'b0;
-      end else if (req_pin && !cfg_ack && !ack_sync) begin
+      end else if (req_pin && !acked && !ack_sync) begin
         port_req <= 1'b1;
       end
 
       if (answer) begin
-        cfg_ack <= 1'b1;
+        acked <= 1'b1;
       end else if (!req_pin) begin
-        cfg_ack <= 1'b0;
+        acked <= 1'b0;
       end
     end
   end
+
+  // the pin falls as soon as cfg_rst_n does
+  assign cfg_ack = acked & cfg_rst_n;
 
   // held read data, no reset
   always_ff @(posedge cfg_clk) begin
     if (answer) begin
       cfg_rdata <= port_rdata;
     end
+  end
+
+  // checks
+  always @(req_pin or port_req or acked) begin
+    a_state_at_cfg_clk_edge: assert ($time == 0 || (cfg_clk && !$sampled(cfg_clk)))
+      else $error("the cfg_clk half changed between rising edges of cfg_clk");
   end
 
 endmodule

@@ -3,7 +3,7 @@ module stx_regs #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         handshake_rst_n,
+  input  logic         handshake_clear_n,
   input  logic         scan_en,
   input  logic         port_req,
   input  logic         port_we,
@@ -59,9 +59,11 @@ module stx_regs #(
   logic [31:0] read_value;
 
   // request handshake
+  // the clk half is cleared synchronously, so it changes only at rising edges
+  // of clk, and so do access and write, the load enables that it drives
   stx_sync u_req_sync (
     .clk      (clk),
-    .rst_n    (handshake_rst_n),
+    .clear_n  (handshake_clear_n),
     .async_in (port_req),
     .sync_out (req_sync)
   );
@@ -69,8 +71,8 @@ module stx_regs #(
   assign access = req_sync & ~port_ack;
   assign write  = access & port_we;
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!handshake_clear_n) begin
       port_ack <= 1'b0;
     end else if (access) begin
       port_ack <= 1'b1;
@@ -248,6 +250,12 @@ module stx_regs #(
     if (access) begin
       port_rdata <= read_value;
     end
+  end
+
+  // checks
+  always @(port_ack) begin
+    a_ack_at_clk_edge: assert ($time == 0 || (clk && !$sampled(clk)))
+      else $error("port_ack changed between rising edges of clk");
   end
 
 endmodule

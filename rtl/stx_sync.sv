@@ -2,7 +2,7 @@ module stx_sync #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             clear_n,
   input  logic [WIDTH-1:0] async_in,
   output logic [WIDTH-1:0] sync_out
 );
@@ -10,8 +10,9 @@ module stx_sync #(
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // cleared synchronously, so the stages change only at a rising edge of clk
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       stage1 <= '0;
       stage2 <= '0;
     end else begin
@@ -21,5 +22,11 @@ module stx_sync #(
   end
 
   assign sync_out = stage2;
+
+  // checks
+  always @(stage1 or stage2) begin
+    a_stages_at_clk_edge: assert ($time == 0 || (clk && !$sampled(clk)))
+      else $error("a synchronizer stage changed between rising edges of clk");
+  end
 
 endmodule

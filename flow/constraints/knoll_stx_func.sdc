@@ -80,7 +80,8 @@ if {[info exists ::env(SCAN_PINS_FREE)] && $::env(SCAN_PINS_FREE)} {
 
 # asynchronous resets
 # rst_n and cfg_rst_n are asserted asynchronously and released through a two-flop synchronizer in their own
-# domain, so their paths get a bound of one clk period and no hold check
+# domain, and the register crossing's two halves take them through two-flop synchronizers as synchronous
+# clears, so their paths get a bound of one clk period and no hold check
 set reset_pins [get_ports {rst_n cfg_rst_n}]
 set_max_delay $clk_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
