@@ -1,7 +1,7 @@
 knoll-stx design review
 =======================
 
-The plan was reviewed before design work against the requirements, by working concrete cases through it. Each row gives the failing case, its severity (H high, M medium), the fix now in the plan or the reason for none, and the test or run that covers it. Rows 1 to 12 come from the first review of the plan, row 13 from the derivation of the column schedule, rows 14 to 17 from a second review of the plan, rows 18 to 20 from a review of the clock tree's section, worked on the tree's globally routed database of run r14, rows 21 and 22 from the tree's first full runs, and rows 23 and 24 from the memory activity check and the bench's unreached lines.
+The plan was reviewed before design work against the requirements, by working concrete cases through it. Each row gives the failing case, its severity (H high, M medium), the fix now in the plan or the reason for none, and the test or run that covers it. Rows 1 to 12 come from the first review of the plan, row 13 from the derivation of the column schedule, rows 14 to 17 from a second review of the plan, rows 18 to 20 from a review of the clock tree's section, worked on the tree's globally routed database of run r14, rows 21 and 22 from the tree's first full runs, rows 23 and 24 from the memory activity check and the bench's unreached lines, rows 25 and 26 from the layouts of releases 1.3 and 1.4, and row 27 from a reading of the register crossing's resets against the interface.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ The plan was reviewed before design work against the requirements, by working co
      - ``bench_column_cycles`` goal; synthesis at the candidate lane counts (runs/)
    * - 5. ``rst_n`` falls after the cfg side has caught the acknowledge but before it takes the read data, or ``cfg_rst_n`` falls after the clk side has caught the request, and a cleared address or datum is used.
      - H
-     - Held address, data and read data have no reset and load only while their flag is low; the clk half of the handshake is cleared by either reset; ``ERR.reset`` records a clk-domain reset.
+     - Held address, data and read data have no reset and load only while their flag is low; each half of the handshake is cleared by its resets, synchronously to its own clock (row 27); ``ERR.reset`` records a clk-domain reset.
      - bench run ``resets``
    * - 6. A stray ``cost_soc``, an early ``cost_sof`` or a short frame hung or misaligned later frames.
      - H
@@ -115,3 +115,7 @@ The plan was reviewed before design work against the requirements, by working co
      - H
      - Islands of 13 spare cells in the base layers, tied low, with every flip-flop within 150 um of a complete island (plan, section Spare cells), and a metal-only ECO stage that connects them (``make eco-metal``). Every release is built by one ``make signoff`` from an empty build, and release 1.4's empty build gave its databases byte for byte.
      - ``make check-spares`` and its two bad inputs; the sign-off's ``frozen`` check with ``keep = base_layers`` on the ECO's trial (run r29); run r27
+   * - 27. ``cfg_rst_n`` alone falls just before a clk edge during a register write. Its reset synchronizer cleared the clk half of the handshake at once, so ``access`` and ``write``, the load enables of the parameter, control and table registers, which ``cfg_rst_n`` does not clear, and of the read data, fell inside the edge's setup and hold window: a register could take part of a write, and a table entry's clock gate a runt clock. ``rst_n`` did the same to the read data.
+     - H
+     - Each half of the handshake is cleared synchronously to its own clock through two-flop synchronizers (``stx_clear_sync``): the clk half by either reset at the third clk edge after it falls, the cfg_clk half by ``cfg_rst_n`` at the third cfg_clk edge, so ``port_req`` falls and the held address and data load again only after the clk half is cleared. ``cfg_ack`` still falls at once.
+     - assertions in ``stx_sync``, ``stx_regs`` and ``stx_cfg_port`` that the handshake state changes only at rising edges of its clock, in every bench run; on the previous RTL they fail the ``regs`` run and the four ``resets`` runs

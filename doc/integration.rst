@@ -342,7 +342,9 @@ Clocks
    * - ``clk``
      - 120 MHz (8.33 ns) in functional use, from a driver no weaker than ``sg13g2_buf_4``
    * - ``cfg_clk``
-     - 40 MHz (25 ns) in functional use, asynchronous to ``clk``
+     - 40 MHz (25 ns) in functional use, asynchronous to ``clk``. cfg_clk may stop between register transfers.
+   * - both clocks in functional use
+     - Either clock may run slower, with clk at least three times as fast as cfg_clk.
    * - both clocks in scan shift
      - 25 MHz (40 ns)
 
@@ -548,7 +550,7 @@ The SDCs hold 16 exceptions in all, each with a written reason. The release run 
      - none counted
    * - func
      - ``set_max_delay 8.33 -ignore_clock_latency -from {rst_n cfg_rst_n}`` (78) and ``set_false_path -hold`` from the same (79)
-     - "rst_n and cfg_rst_n are asserted asynchronously and released through a two-flop synchronizer in their own domain, so their paths get a bound of one clk period and no hold check"
+     - "rst_n and cfg_rst_n are asserted asynchronously and released through a two-flop synchronizer in their own domain, and the register crossing's two halves take them through two-flop synchronizers as synchronous clears, so their paths get a bound of one clk period and no hold check"
      - 8 each: ``RESET_B`` of the 6 flip-flops of the three reset synchronizers (``u_clk_reset_sync``, ``u_cfg_clk_reset_sync``, ``u_cfg_reset_sync``) and 2 inputs of their test bypass gates, where ``test_mode`` = 0 ends the path
    * - func
      - ``set_max_delay 8.33 -ignore_clock_latency`` from ``cfg_clk`` to ``clk`` (84) and ``set_false_path -hold`` on the same (86)
@@ -576,13 +578,13 @@ The multicycle paths of the functional SDC apply only in the flow, where ``SCAN_
 Resets
 ------
 
-``rst_n`` resets the clk domain and ``cfg_rst_n`` the register port's cfg_clk half. Each is asserted low asynchronously and released through a two-flop synchronizer in its own domain, so the chip may release it without regard to either clock. Each must be held low for at least four cfg_clk cycles (100 ns), which covers the two synchronizer stages of the other domain and one cycle of margin, and the chip must not assume that a reset of one domain clears the other (interface document, section Resets).
+``rst_n`` resets the clk domain and ``cfg_rst_n`` the register port's cfg_clk half. Each is asserted low asynchronously and released through a two-flop synchronizer in its own domain, so the chip may release it without regard to either clock. Each must be held low for at least four cfg_clk cycles (100 ns at 40 MHz), which lets the synchronous clear of the register port's cfg_clk half act, at the third cfg_clk edge or one edge later, before the reset ends, and the chip must not assume that a reset of one domain clears the other (interface document, section Resets).
 
 The sequence at power-up is:
 
 1. Both clocks running and both resets low for at least 100 ns.
 2. Both resets released, in either order.
-3. A register access may start in the first cfg_clk cycle after ``cfg_rst_n`` is released, and it waits for the clk domain's synchronizer when ``rst_n`` was released later.
+3. An access may start at any time after ``cfg_rst_n`` is released. A request raised or still high while ``cfg_rst_n`` is low waits, and is then served once as a new access. It waits for the clk domain's synchronizer when ``rst_n`` was released later.
 4. A beat may be offered on the north edge in the first clk cycle after ``rst_n`` is released. It waits for ``cost_ready``.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and the reset pins clear the registers directly. Both resets must then be held high while shifting.

@@ -234,7 +234,7 @@ When a frame ends, for any reason, every complete column of it gets its descript
 Register port
 -------------
 
-The port uses a four-phase handshake on ``cfg_clk``. The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and, for a write, ``cfg_wdata``, and holds them all until it sees ``cfg_ack`` high. The block raises ``cfg_ack`` once the access is done in the clk domain. For a read, ``cfg_rdata`` is valid and holds its value in every cycle in which ``cfg_ack`` is high. It is not defined at other times, nor after a write. The host then lowers ``cfg_req``, and the block lowers ``cfg_ack``. ``cfg_ack`` rises only while ``cfg_req`` is high, at most once for each request, and it falls only after ``cfg_req`` is low. The host may raise ``cfg_req`` again once it sees ``cfg_ack`` low. A transfer takes about three clk cycles and six cfg_clk cycles. While the clk domain is in reset, a request waits, and it is served once that domain is out of reset.
+The port uses a four-phase handshake on ``cfg_clk``. The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and, for a write, ``cfg_wdata``, and holds them all until it sees ``cfg_ack`` high. The block raises ``cfg_ack`` once the access is done in the clk domain. ``STATUS`` and ``ERR`` follow the ports within two clk cycles. For a read, ``cfg_rdata`` is valid and holds its value in every cycle in which ``cfg_ack`` is high. It is not defined at other times, nor after a write. The host then lowers ``cfg_req``, and the block lowers ``cfg_ack``. ``cfg_ack`` rises only while ``cfg_req`` is high, at most once for each request, and it falls only after ``cfg_req`` is low. The host may raise ``cfg_req`` again once it sees ``cfg_ack`` low. A transfer takes about three clk cycles and six cfg_clk cycles. While the clk domain is in reset, a request waits, and it is served once that domain is out of reset.
 
 Every register is 32 bits wide at a word address. Bits not listed read as zero and ignore writes. An unmapped address reads as zero and ignores writes, without an error.
 
@@ -324,7 +324,7 @@ The flags of ``ERR`` are set as follows.
    * - ``refused``
      - a write that sets ``CTRL.run`` while ``ERR.reset`` is set; ``run`` stays low
    * - ``value``
-     - a write of 0 to ``FRAME_WIDTH``; the register keeps its value. A write of 0 while ``STATUS.idle`` is low sets both ``busy`` and ``value``
+     - a write to ``FRAME_WIDTH`` whose bits 9:0 are 0; the register keeps its value. Such a write while ``STATUS.idle`` is low sets both ``busy`` and ``value``
 
 When a hardware event sets a flag in the same cycle as a write clears it, the flag is set. Reads have no side effects and are allowed at any time, tables included.
 
@@ -333,14 +333,14 @@ Start, stop and restart
 
 After a reset of the clk domain, software clears ``ERR.reset``, loads the tables and parameters, and sets ``CTRL.run``. Because a write that sets ``run`` is refused while ``ERR.reset`` is set, a reset that strikes during loading is never followed by a start on cleared tables. Software finds the refusal in ``ERR.refused``.
 
-Clearing ``run`` ends the open frame at the next column boundary. A column in progress is finished first. If no beat is transferred for 256 consecutive clk cycles inside a column while ``run`` is low and ``cost_ready`` is high, the column is dropped instead, without an error. The frame's complete columns then leave as descriptors, and ``STATUS.idle`` rises once the last of them has been taken at the egress. If ``run`` is set again before the column boundary, the frame goes on. While ``run`` is low, beats are dropped without an error, frame starts included.
+Clearing ``run`` ends the open frame at the next column boundary. A column in progress is finished first. If no beat is transferred for 256 consecutive clk cycles inside a column while ``run`` is low and ``cost_ready`` is high, the column is dropped instead, without an error. The frame's complete columns then leave as descriptors, and ``STATUS.idle`` rises once the last of them has been taken at the egress. If ``run`` is set again before the column boundary, the frame goes on. While ``run`` is low, beats are dropped without an error, frame starts included. A beat with ``cost_soc`` or ``cost_sof`` inside the column being finished is a fault as in section Frames, but starts no frame.
 
 Tables and parameters may be written only while ``STATUS.idle`` is high. Writes to ``CTRL`` and ``ERR`` are taken at any time.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain. Each must be held low for at least four ``cfg_clk`` cycles (100 ns), with both clocks running, so that both halves of the register crossing see its handshake flags fall.
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Each must be held low for at least four ``cfg_clk`` cycles (100 ns at 40 MHz), with both clocks running, so that both halves of the register crossing are cleared and see its handshake flags fall. Each half of the crossing is cleared synchronously to its own clock, at the third rising edge after the reset falls, and keeps its clear until the third rising edge after the reset rises.
 
 A domain leaves reset at the second rising edge of its clock after its reset pin rises, and its outputs first change at the third. Up to that edge ``cost_ready`` and ``stx_valid`` are low after ``rst_n``, and ``cfg_ack`` is low after ``cfg_rst_n``. No column is in use after ``rst_n``, so ``cost_ready`` is high from the third edge on.
 
@@ -350,13 +350,13 @@ A domain leaves reset at the second rising edge of its clock after its reset pin
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - The clk domain is cleared: ``CTRL``, parameters, tables, the ingress, DP, traceback, height stage and egress. ``ERR`` becomes 0x01. Descriptors not yet taken are lost, ``cost_ready`` and ``stx_valid`` are low during the reset. The clk half of the register crossing is cleared. A request that the clk half had not yet acknowledged when the reset struck is served after the reset, on the cleared registers. A request that it had acknowledged completes with its access from before the reset, so a write is then cleared by the reset, which ``ERR.reset`` shows, and a read returns the value from before the reset. Either way the transfer completes once at the port, and a read returns either the value before the reset or the value after it.
+     - The clk domain is cleared: ``CTRL``, parameters, tables, the ingress, DP, traceback, height stage and egress. ``ERR`` becomes 0x01. Descriptors not yet taken are lost, ``cost_ready`` and ``stx_valid`` are low during the reset. The clk half of the register crossing is cleared at the third rising clk edge after ``rst_n`` falls. A request whose acknowledge the cfg_clk half had not caught by then is served after the reset, on the cleared registers. A request whose acknowledge it had caught completes with its access, so a write is then cleared by the reset, which ``ERR.reset`` shows. Either way the transfer completes once at the port, and a read returns either the value before the reset or the value after it.
    * - ``cfg_rst_n`` alone
-     - The cfg_clk half of the register crossing is cleared, ``cfg_ack`` is low, and the clk half of the crossing is cleared through its own synchronizer. A write whose request had reached the clk domain before the reset takes effect once, with its own address and data; otherwise it has no effect. The clk domain's registers, tables and traffic are untouched.
+     - ``cfg_ack`` falls at once. The cfg_clk half of the register crossing is cleared at the third rising cfg_clk edge after ``cfg_rst_n`` falls, and the clk half through its own synchronizer at the third rising clk edge, before the held address and data can change. A write that the clk half takes before its clear takes effect once, with its own address and data; otherwise it has no effect. The clk domain's registers, tables and traffic are untouched.
    * - both
      - both effects
 
-An access may start in the first cfg_clk cycle after ``cfg_rst_n`` is released, and in the first cfg_clk cycle after ``rst_n`` is released, where it waits for the clk domain's synchronizer. A beat may be offered on the north edge in the first clk cycle after ``rst_n`` is released, and it waits for ``cost_ready``.
+An access may start at any time after ``cfg_rst_n`` is released. A request raised or still high while ``cfg_rst_n`` is low waits, and is then served once as a new access. An access may start in the first cfg_clk cycle after ``rst_n`` is released, where it waits for the clk domain's synchronizer. A beat may be offered on the north edge in the first clk cycle after ``rst_n`` is released, and it waits for ``cost_ready``.
 
 Order and collisions
 --------------------
@@ -378,7 +378,7 @@ Requests that meet on one register, table or resource resolve as below. The last
    * - the same write while ``run`` is low and the height stage still reads the tables (``STATUS.idle`` low)
      - dropped, ``ERR.busy`` set
      - stop
-   * - write of 0 to ``FRAME_WIDTH`` while ``STATUS.idle`` is low
+   * - a write to ``FRAME_WIDTH`` whose bits 9:0 are 0 while ``STATUS.idle`` is low
      - dropped, ``ERR.busy`` and ``ERR.value`` set
      - regs
    * - write that sets ``run`` while ``ERR.reset`` is set

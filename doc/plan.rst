@@ -95,8 +95,8 @@ Units
      - ``stx_cfg_port``, ``stx_regs``
      - cfg_clk half of the register port, crossing into clk, control, status, parameters and tables
    * - shared cells
-     - ``stx_sync``, ``stx_reset_sync``, ``stx_clock_gate``, ``stx_ring_sram``, ``stx_bp_sram``
-     - synchronizers, reset synchronizers, clock gates and SRAM wrappers
+     - ``stx_sync``, ``stx_reset_sync``, ``stx_clear_sync``, ``stx_clock_gate``, ``stx_ring_sram``, ``stx_bp_sram``
+     - synchronizers, reset synchronizers, synchronous clears, clock gates and SRAM wrappers
 
 DP pass
 ~~~~~~~
@@ -204,7 +204,7 @@ The cases that might seem to build a queue all fall under this argument:
 
 The lines of ``rtl/stx_dp.sv`` that handle a second queued column are unreached for this reason. They are the branch of line 158 that writes the tail, the case of a completion and a start in one cycle at lines 169 to 175, and the frame end that marks the tail at line 182. A scratch build of the testbench that printed the queue from inside the DP showed the same in all twelve runs, with at most one queued column, no completion in a start cycle, a start at most one cycle after it could first be taken, at most 16 cycles of wait at the traceback, and at least 512 cycles from a sweep's start to the next pass.
 
-The other lines that the testbench leaves unreached are the default branch of the traceback's phase (``rtl/stx_traceback.sv`` line 130), which no state reaches, the test-mode branch of the reset synchronizer (``rtl/stx_reset_sync.sv`` line 23), which only the scan shift check drives, and the lag decision that a frame end would turn into the flush (``rtl/stx_dp.sv`` line 425, section Lag decision at a frame end). A traceback read that meets a backpointer write (``rtl/stx_traceback.sv`` lines 105 and 123) is reached by the ``restarts_late`` case of the ``framing`` run (section Traceback and backpointer writes).
+The other lines that the testbench leaves unreached are the default branch of the traceback's phase (``rtl/stx_traceback.sv`` line 130), which no state reaches, the test-mode branches of the reset and clear synchronizers (``rtl/stx_reset_sync.sv`` line 23, ``rtl/stx_clear_sync.sv`` line 20), which only the scan shift check drives, and the lag decision that a frame end would turn into the flush (``rtl/stx_dp.sv`` line 460, section Lag decision at a frame end). A traceback read that meets a backpointer write (``rtl/stx_traceback.sv`` lines 105 and 123) is reached by the ``restarts_late`` case of the ``framing`` run (section Traceback and backpointer writes).
 
 Lag decision at a frame end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,9 +322,9 @@ The check is weaker than the schedule in these places. The word that a walk step
 Clocks, resets and test
 -----------------------
 
-``clk`` runs the datapath at 8.33 ns. ``cfg_clk`` runs only the register port at 25 ns and is unrelated to ``clk``. The register port crosses by a four-phase request and acknowledge, each flag through a two-flop synchronizer. Address, write data and read data are held in registers that have no reset and load only while their own flag is low, so a transfer either completes once with its own data or does not complete. The clk half of the handshake is cleared by either reset, ``cfg_rst_n`` through a reset synchronizer on ``clk``. ``ERR.reset`` records that the clk domain was reset.
+``clk`` runs the datapath at 8.33 ns. ``cfg_clk`` runs only the register port at 25 ns and is unrelated to ``clk``. The register port crosses by a four-phase request and acknowledge, each flag through a two-flop synchronizer. Address, write data and read data are held in registers that have no reset and load only while their own flag is low, so a transfer either completes once with its own data or does not complete. Each half of the handshake is cleared synchronously to its own clock, through two-flop synchronizers (``stx_clear_sync``), so its state and the load enables that it drives change only at rising edges of that clock: the cfg_clk half by ``cfg_rst_n``, the clk half by either reset. Each clear acts at the third rising edge of its clock after the reset falls, and one edge later if the synchronizer's first stage resolves late. The clk half, at least three times as fast, is therefore cleared before ``port_req`` falls and the held address and data can load again. ``cfg_ack`` falls at once, gated by the cfg_clk domain's reset synchronizer. Assertions in ``stx_sync``, ``stx_regs`` and ``stx_cfg_port`` check in every bench run that the handshake state changes only at rising edges of its clock. ``ERR.reset`` records that the clk domain was reset.
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. While a domain is in reset its ports take nothing. The minimum reset length of four cfg_clk cycles covers the two synchronizer stages of the other domain and one cycle of margin.
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. While a domain is in reset its ports take nothing. The minimum reset length of four cfg_clk cycles lets the cfg_clk half's clear act before the reset ends, and the clk half, cleared from its third clk edge until the third after the release, never sees a request from before the reset.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -342,7 +342,7 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
      - 1
      - both 40 ns
 
-Every flip-flop is a scan flip-flop, in nine chains stitched by location: chains 0 to 7 on ``clk`` and chain 8 on ``cfg_clk``, so the two domains never share a chain, and no chain ends on a synchronizer's first stage. In test mode the reset synchronizers are bypassed by the pins. Clock gates are ``sg13g2_slgcp_1`` behind the ``stx_clock_gate`` wrapper, with ``scan_en`` on the test enable.
+Every flip-flop is a scan flip-flop, in nine chains stitched by location: chains 0 to 7 on ``clk`` and chain 8 on ``cfg_clk``, so the two domains never share a chain, and no chain ends on a synchronizer's first stage. In test mode the reset and clear synchronizers are bypassed by the pins. Clock gates are ``sg13g2_slgcp_1`` behind the ``stx_clock_gate`` wrapper, with ``scan_en`` on the test enable.
 
 Floorplan
 ---------

@@ -55,12 +55,14 @@ reason = "scan chains are stitched by the flow after global placement; the RTL t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.port_req"]
-reason = "request flag of the four-phase register handshake into clk"
+gated_by = ["u_rst_clk_clear_sync.stage2", "u_cfg_rst_clk_clear_sync.stage2"]
+reason = "request flag of the four-phase register handshake into clk, cleared synchronously to clk by either reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.port_ack"]
-reason = "acknowledge flag of the four-phase register handshake into cfg_clk"
+gated_by = ["u_cfg_clear_sync.stage2"]
+reason = "acknowledge flag of the four-phase register handshake into cfg_clk, cleared synchronously to cfg_clk by cfg_rst_n"
 
 [[crossing]]
 scheme = "qualified"
@@ -77,13 +79,13 @@ reason = "held from the access until the request falls, and read only after the 
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "outside pins, asserted asynchronously and released through a two-flop reset synchronizer in each domain; the register crossing's two halves take them only through two-flop synchronizers, as clears that assert and release at rising edges of their own clock"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and both resets are held inactive while shifting"
+reason = "test mode bypasses the reset and clear synchronizers, and both resets are held inactive while shifting"
 
 # netlist structure
 [[allow]]
