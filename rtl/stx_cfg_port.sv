@@ -20,6 +20,7 @@ module stx_cfg_port (
   logic ack_sync;
   logic answer;
   logic acked;
+  logic acked_next;
 
   // the cfg_clk half is cleared synchronously, so it changes only at rising
   // edges of cfg_clk, and so do the load enables of the held registers; at
@@ -53,27 +54,37 @@ module stx_cfg_port (
   assign answer = port_req & ack_sync;
 
   // request and acknowledge
-  always_ff @(posedge cfg_clk) begin
+  always_comb begin
+    acked_next = acked;
     if (!cfg_clear_n) begin
-      port_req <= 1'b0;
-      acked    <= 1'b0;
-    end else begin
-      if (answer) begin
-        port_req <= 1'b0;
-      end else if (req_pin && !acked && !ack_sync) begin
-        port_req <= 1'b1;
-      end
-
-      if (answer) begin
-        acked <= 1'b1;
-      end else if (!req_pin) begin
-        acked <= 1'b0;
-      end
+      acked_next = 1'b0;
+    end else if (answer) begin
+      acked_next = 1'b1;
+    end else if (!req_pin) begin
+      acked_next = 1'b0;
     end
   end
 
-  // the pin falls as soon as cfg_rst_n does
-  assign cfg_ack = acked & cfg_rst_n;
+  always_ff @(posedge cfg_clk) begin
+    acked <= acked_next;
+    if (!cfg_clear_n) begin
+      port_req <= 1'b0;
+    end else if (answer) begin
+      port_req <= 1'b0;
+    end else if (req_pin && !acked && !ack_sync) begin
+      port_req <= 1'b1;
+    end
+  end
+
+  // the pin follows the acknowledge state and falls as soon as cfg_rst_n
+  // does; it drives nothing inside the block
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= acked_next;
+    end
+  end
 
   // held read data, no reset
   always_ff @(posedge cfg_clk) begin
