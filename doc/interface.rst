@@ -340,7 +340,7 @@ Tables and parameters may be written only while ``STATUS.idle`` is high. Writes 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain. Each must be held low for at least four ``cfg_clk`` cycles (100 ns at 40 MHz), with both clocks running, so that both halves of the register crossing are cleared and see its handshake flags fall. Each half of the crossing is cleared synchronously to its own clock, at the third rising edge after the reset falls, and keeps its clear until the third rising edge after the reset rises.
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Each must be held low for at least four ``cfg_clk`` cycles (100 ns at 40 MHz), with both clocks running, so that both halves of the register crossing are cleared and see its handshake flags fall. Each half of the crossing is cleared synchronously to its own clock, at the third rising edge after the reset falls, or the fourth if its synchronizer's first stage resolves late, and it may change again from the third rising edge after the reset rises.
 
 A domain leaves reset at the second rising edge of its clock after its reset pin rises, and its outputs first change at the third. Up to that edge ``cost_ready`` and ``stx_valid`` are low after ``rst_n``, and ``cfg_ack`` is low after ``cfg_rst_n``. No column is in use after ``rst_n``, so ``cost_ready`` is high from the third edge on.
 
