@@ -67,9 +67,9 @@ proc extract_routes {name} {
 # which this session does not load, and for the change of parasitics from the new routes. The cells of
 # the routed database stay locked while the new and resized ones are legalized, so that only their nets
 # are routed again.
+# runs inside the round's incremental global route, which eco_round starts
 proc repair_all {slew_margin cap_margin setup_margin hold_margin} {
   set before [placement_now]
-  global_route -start_incremental
   buffer_delay_cell_loads
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   buffer_macro_outputs 3
@@ -150,6 +150,10 @@ proc eco_round {round slew_margin cap_margin setup_margin hold_margin nets_name}
   # repaired with a margin even when none is over: the kit's layered rule deck found a repair buffer's input
   # at 200.4 against 200 on run r14, where check_antennas found none
   repair_antenna_nets 20
+  # the incremental global route starts before the diodes are connected, so that their nets are routed
+  # again before repair_design reads their global routes, which would otherwise lack the diode's pin
+  # (RSZ-0074)
+  global_route -start_incremental
   diode_macro_inputs 10 [antenna_gate_ratios]
   diode_near_limit_gates 10 $entries
   repair_all $slew_margin $cap_margin $setup_margin $hold_margin
