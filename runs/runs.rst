@@ -366,3 +366,24 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 0 (sign-off)
      - 2,355,285 (sign-off)
      - release-1.5.rst
+   * - r30 synchronous clears for the register crossing
+     - 5e551fb, efcffec
+     - RTL and bench: the handshake-state assertions fail 5 of 12 bench runs on the previous RTL and pass on the new; crossing check 8 of 8 on the placed database; the first empty build stopped at the tree step for a path from ``cfg_rst_n`` to ``cfg_ack`` (-5.33 ns at placement)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r30-crossing-clears.rst
+   * - release 1.6 build, the crossing's synchronous clears
+     - 6f71e0a (efcffec to the finished database)
+     - the build's sign-off run: 29 passed, rebuilt and record failing on 1.5's views and record alone; closure ECO restarted once after RSZ-0074; clk skew 0.595 ns at slow, over the project's 0.40 ns; workload 58.973 mW
+     - +0.620
+     - 0.0
+     - +0.051
+     - 0
+     - 0 (sign-off)
+     -
+     - release-1.6.rst
+

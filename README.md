@@ -4,7 +4,9 @@ knoll-stx is the stixel extractor of a low-cost stereo camera ECU: a hard block 
 
 ![routed layout of release 1.5, the closure ECO's final database: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black, spare islands green](runs/img/release-1.5-eco.png)
 
-The block is **signed off at release 1.5, commit d9751e6** (runs/release-1.5.rst). It was built by one `make signoff` from an empty build of commit 50f8a47, with nothing restarted, and d9751e6 adds only its views and `runs/signoff.csv`. The release run on that build, `signoff run signoff/knoll_stx.toml --release`, gave **SIGNOFF PASS** with 31 checks passed and nothing open, both setup goals and the power goal met.
+Release 1.6 clears the register crossing's two halves synchronously to their own clocks, so that `cfg_rst_n` or `rst_n` falling inside a register write can no longer land it partly (run r30; doc/interface.rst, section Resets). Its layout is built and passes 29 sign-off checks in the build's own run, failing only `rebuilt` and `record` on release 1.5's views and record, which this commit replaces; its release run is still to be run (runs/release-1.6.rst). On it clk setup at slow is +0.620 ns, hold +0.051 ns, the workload 58.973 mW, and the clk skew at slow is **0.595 ns, over the project's 0.40 ns target**, which is open. Its closure ECO was restarted once, after the fix of its incremental global route (commit 6f71e0a), so 1.6 is not yet built by one `make signoff` from an empty build.
+
+The block is **signed off at release 1.5, commit d9751e6** (runs/release-1.5.rst), until 1.6's release run passes. It was built by one `make signoff` from an empty build of commit 50f8a47, with nothing restarted, and d9751e6 adds only its views and `runs/signoff.csv`. The release run on that build, `signoff run signoff/knoll_stx.toml --release`, gave **SIGNOFF PASS** with 31 checks passed and nothing open, both setup goals and the power goal met. Its views are at d9751e6; `views/` now holds 1.6's. The metal-only ECO's try patch of run r29 (`runs/r29-metal-eco/try.patch`) names 1.5's cells: it runs with `make eco-metal` at commit e8fbeff on 1.5's build, outside `make signoff` and CI.
 
 Release 1.5 carries spare cells in its base layers, so that a change of function after the masks are made needs new metal masks only: 113 islands of 13 cells (a scan flip-flop with a `mux2` for its load enable, `nand2`, `nor2`, `a21oi`, `o21ai`, `xor2`, an inverter, an `sg13g2_buf_8`, three tie-low and one tie-high cell), 1,469 cells, 2.51% of the placed cells, with every flip-flop within 150 um of a complete island (doc/plan.rst, section Spare cells; `make check-spares`; `views/knoll_stx_spares.txt` lists them). `make eco-metal ECO_PATCH=FILE` connects spares on the released database and routes only the changed nets; its try on 1.5 with two gates passed the sign-off's `frozen` check with the base layers unchanged (run r29; integration notes, section Spare cells). The wide clock gates are now fed one trunk level higher, which kept the leaf balancing to 40 stages with the spares in place (run r28). The flow's messages each have their own number, listed in doc/flow_messages.rst.
 
@@ -52,7 +54,7 @@ Release 1.2 sizes the clock tree to its load (runs r20 and r21). On 1.1 the tree
 | release run | | SIGNOFF FAIL, mutants alone, 30 passed | SIGNOFF FAIL, mutants alone, 30 passed (1.3, the same layout with the memory activity check: SIGNOFF PASS, 31 passed) |
 
 Getting there took four fixes that the figures at the tree step had not shown (runs/r21-clock-tree-trials.rst): nets over the fanout of eight, tree cells legalised under a strap, router reports' names without their escaped brackets, and an antenna diode taken for a sink. Chip integration should take 1.3, whose views are 1.2's. Release 1.2 (commit d158348, runs/release-1.2.rst) stays the fallback and is buildable from its commit; its release run ended in SIGNOFF FAIL on the mutant bar alone. Release 1.1 (commit 560985f, runs/release-1.1.rst, the layout of runs r17 and r18) is buildable from its commit with its own views, and its release run also ended in SIGNOFF FAIL on the mutant bar alone. Release 1.0 (commit 8e82ebb, runs/release-1.0.rst) carries r16's layout, on which the project's layered antenna check fails at 4 gates.
-The block is synthesized, placed and routed to GDS at full size, with a clock tree built from the floorplan (a trunk of seven taps along the band, the memories fed a leaf tree early) and the flow's closure ECO. The clock nets above the leaf level stay on Metal4 and Metal5: the tree's cells are placed clear of the Metal4 supply straps, those nets are routed first and alone and held while the other nets are routed, and after the closure ECO any of them that its routes took lower is routed again alone on Metal4 and Metal5. The RTL is frozen at commit bd0fe7b (runs/r05-rtl-freeze.rst), with a die of 4,188.48 x 1,047.06 um (4.386 mm2), a core of 4,168.32 x 986.58 um (4.112 mm2) and a starting utilization of 51.83%.
+The block is synthesized, placed and routed to GDS at full size, with a clock tree built from the floorplan (a trunk of seven taps along the band, the memories fed a leaf tree early) and the flow's closure ECO. The clock nets above the leaf level stay on Metal4 and Metal5: the tree's cells are placed clear of the Metal4 supply straps, those nets are routed first and alone and held while the other nets are routed, and after the closure ECO any of them that its routes took lower is routed again alone on Metal4 and Metal5. The RTL last changed at commit efcffec (run r30; its first freeze was bd0fe7b, runs/r05-rtl-freeze.rst), with a die of 4,188.48 x 1,047.06 um (4.386 mm2), a core of 4,168.32 x 986.58 um (4.112 mm2) and a starting utilization of 51.83%.
 
 ## Targets and results
 
