@@ -11,10 +11,25 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # unconstrained endpoints
+# the first stages of the clear synchronizers (stx_clear_sync) sample the asynchronous reset ports, which
+# have no input delay, so OpenSTA times no path into them; the sign-off's crossing check holds that the
+# reset ports reach only synchronizer chains. Every other unconstrained endpoint fails.
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
-if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count]} {
-  puts $text
-  utl::warn FLW 940 "$count unconstrained endpoints."
+set open {}
+foreach line [split $text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning*" $name]} {
+    continue
+  }
+  if {[regexp {^u_[a-z_]+_clear_sync\.stage1\S*/D$} $name]} {
+    utl::info FLW 1028 "$name samples an asynchronous reset port (first stage of a clear synchronizer)."
+    continue
+  }
+  lappend open $name
+}
+if {[llength $open] > 0} {
+  puts [join $open "\n"]
+  utl::warn FLW 940 "[llength $open] unconstrained endpoints."
   incr failures
 } else {
   utl::info FLW 941 "No unconstrained endpoint."

@@ -4,9 +4,9 @@ knoll-stx is the stixel extractor of a low-cost stereo camera ECU: a hard block 
 
 ![routed layout of release 1.5, the closure ECO's final database: macros grey, flip-flops coloured by unit, logic magenta, clock trunk and branch buffers black, spare islands green](runs/img/release-1.5-eco.png)
 
-Release 1.6 clears the register crossing's two halves synchronously to their own clocks, so that `cfg_rst_n` or `rst_n` falling inside a register write can no longer land it partly (run r30; doc/interface.rst, section Resets). Its layout is built and passes 29 sign-off checks in the build's own run, failing only `rebuilt` and `record` on release 1.5's views and record, which this commit replaces; its release run is still to be run (runs/release-1.6.rst). On it clk setup at slow is +0.620 ns, hold +0.051 ns, the workload 58.973 mW, and the clk skew at slow is **0.595 ns, over the project's 0.40 ns target**, which is open. Its closure ECO was restarted once, after the fix of its incremental global route (commit 6f71e0a), so 1.6 is not yet built by one `make signoff` from an empty build.
+The block is **signed off at release 1.6** (runs/release-1.6.rst): the release run, `signoff run signoff/knoll_stx.toml --release`, on the build of commit 6f71e0a with the views and record of bbde642 gave **SIGNOFF PASS** with 31 checks passed and nothing open, both setup goals and the power goal met. Release 1.6 clears the register crossing's two halves synchronously to their own clocks, so that `cfg_rst_n` or `rst_n` falling inside a register write can no longer land it partly (run r30; doc/interface.rst, section Resets). On it clk setup at slow is +0.620 ns, the crossing's bound in shift +1.747 ns, hold +0.051 ns, the workload 58.973 mW. The clk skew at slow is **0.595 ns, over the project's own 0.40 ns target**, which stays open. Its closure ECO was restarted once, after the fix of its incremental global route (commit 6f71e0a), so 1.6 is not yet built by one `make signoff` from an empty build; that build is open. The metal-only ECO's try patch of run r29 (`runs/r29-metal-eco/try.patch`) names release 1.5's cells: it runs with `make eco-metal` at commit e8fbeff on 1.5's build, outside `make signoff` and CI.
 
-The block is **signed off at release 1.5, commit d9751e6** (runs/release-1.5.rst), until 1.6's release run passes. It was built by one `make signoff` from an empty build of commit 50f8a47, with nothing restarted, and d9751e6 adds only its views and `runs/signoff.csv`. The release run on that build, `signoff run signoff/knoll_stx.toml --release`, gave **SIGNOFF PASS** with 31 checks passed and nothing open, both setup goals and the power goal met. Its views are at d9751e6; `views/` now holds 1.6's. The metal-only ECO's try patch of run r29 (`runs/r29-metal-eco/try.patch`) names 1.5's cells: it runs with `make eco-metal` at commit e8fbeff on 1.5's build, outside `make signoff` and CI.
+Release 1.5 (commit d9751e6, runs/release-1.5.rst) stays the fallback, signed off and built by one `make signoff` from an empty build of 50f8a47; its views are at d9751e6.
 
 Release 1.5 carries spare cells in its base layers, so that a change of function after the masks are made needs new metal masks only: 113 islands of 13 cells (a scan flip-flop with a `mux2` for its load enable, `nand2`, `nor2`, `a21oi`, `o21ai`, `xor2`, an inverter, an `sg13g2_buf_8`, three tie-low and one tie-high cell), 1,469 cells, 2.51% of the placed cells, with every flip-flop within 150 um of a complete island (doc/plan.rst, section Spare cells; `make check-spares`; `views/knoll_stx_spares.txt` lists them). `make eco-metal ECO_PATCH=FILE` connects spares on the released database and routes only the changed nets; its try on 1.5 with two gates passed the sign-off's `frozen` check with the base layers unchanged (run r29; integration notes, section Spare cells). The wide clock gates are now fed one trunk level higher, which kept the leaf balancing to 40 stages with the spares in place (run r28). The flow's messages each have their own number, listed in doc/flow_messages.rst.
 
