@@ -11,18 +11,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # unconstrained endpoints
-# the first stages of the clear synchronizers (stx_clear_sync) sample the asynchronous reset ports, which
-# have no input delay, so OpenSTA times no path into them; the sign-off's crossing check holds that the
-# reset ports reach only synchronizer chains. Every other unconstrained endpoint fails.
+# each line that check_setup prints below its warning names one, and any one fails
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
 set open {}
 foreach line [split $text "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match "Warning*" $name]} {
-    continue
-  }
-  if {[regexp {^u_[a-z_]+_clear_sync\.stage1\S*/D$} $name]} {
-    utl::info FLW 1028 "$name samples an asynchronous reset port (first stage of a clear synchronizer)."
     continue
   }
   lappend open $name

@@ -44,6 +44,8 @@ module stx_regs #(
 
   logic        req_sync;
   logic        access;
+  logic        served;
+  logic        confirmed;
   logic        write;
   logic        pipeline_idle;
   logic        idle;
@@ -68,16 +70,27 @@ module stx_regs #(
     .sync_out (req_sync)
   );
 
-  assign access = req_sync & ~port_ack;
+  assign access = req_sync & ~served;
   assign write  = access & port_we;
 
+  // a transfer is served at the rising edge that ends its access cycle (the
+  // load edge) and acknowledged at the second edge after it. rst_n clears the
+  // registers behind read_value asynchronously, so its assertion can change
+  // read_value inside the access cycle. The first stage of rst_n's clear
+  // synchronizer samples rst_n at the load edge too, and a low sample clears
+  // the clk half at the second edge after it, before port_ack can rise: a
+  // transfer whose load edge met the reset is not acknowledged, and is served
+  // again once the reset ends. This holds while the clears reach port_rdata
+  // later than rst_n reaches that first stage.
   always_ff @(posedge clk) begin
-    if (!handshake_clear_n) begin
-      port_ack <= 1'b0;
-    end else if (access) begin
-      port_ack <= 1'b1;
-    end else if (!req_sync) begin
-      port_ack <= 1'b0;
+    if (!handshake_clear_n || !req_sync) begin
+      served    <= 1'b0;
+      confirmed <= 1'b0;
+      port_ack  <= 1'b0;
+    end else begin
+      served    <= 1'b1;
+      confirmed <= served;
+      port_ack  <= confirmed;
     end
   end
 
@@ -244,8 +257,8 @@ module stx_regs #(
   end
 
   // held read data, no reset
-  // loaded only in the access cycle, so it stays unchanged through a clk
-  // domain reset while the cfg_clk half may still be taking it
+  // loaded only at the load edge, so it stays unchanged through a clk domain
+  // reset while the cfg_clk half may still be taking it
   always_ff @(posedge clk) begin
     if (access) begin
       port_rdata <= read_value;
@@ -257,5 +270,15 @@ module stx_regs #(
     a_ack_at_clk_edge: assert ($time == 0 || (clk && !$sampled(clk)))
       else $error("port_ack changed between rising edges of clk");
   end
+
+  // rst_n is the only signal that changes read_value between rising edges of
+  // clk; a transfer whose access cycle it struck (rst_n sampled high at the
+  // edge before the load edge and low at the load edge) is not acknowledged
+  // at the three edges after its load edge, by which the clear has dropped it
+  a_struck_transfer_unacknowledged: assert property (@(posedge clk)
+    !(port_ack && (($past(access && !rst_n, 1) && $past(rst_n, 2)) ||
+                   ($past(access && !rst_n, 2) && $past(rst_n, 3)) ||
+                   ($past(access && !rst_n, 3) && $past(rst_n, 4)))))
+    else $error("a transfer was acknowledged although rst_n fell in its access cycle");
 
 endmodule

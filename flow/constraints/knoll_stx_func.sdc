@@ -82,6 +82,11 @@ if {[info exists ::env(SCAN_PINS_FREE)] && $::env(SCAN_PINS_FREE)} {
 # rst_n and cfg_rst_n are asserted asynchronously and released through a two-flop synchronizer in their own
 # domain, and the register crossing's two halves take them through two-flop synchronizers as synchronous
 # clears, so their paths get a bound of one clk period and no hold check
+# an input delay of zero on each pin's own clock gives their paths a start point, so that the paths into
+# the first stages of the clear synchronizers, which sample the pins at D pins, are timed too; the
+# bound below replaces the clock relation of every reset path
+set_input_delay -clock clk -max 0.0 [get_ports rst_n]
+set_input_delay -clock cfg_clk -max 0.0 [get_ports cfg_rst_n]
 set reset_pins [get_ports {rst_n cfg_rst_n}]
 set_max_delay $clk_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

@@ -52,6 +52,11 @@ set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
 # asynchronous resets
 # in test mode the reset pins bypass the synchronizers and clear the registers directly, and they are
 # held inactive while shifting, so their paths get a bound of one functional clk period and no hold check
+# an input delay of zero on each pin's own clock gives their paths a start point, so that the paths into
+# the first stages of the clear synchronizers, which sample the pins at D pins, are timed too; the
+# bound below replaces the clock relation of every reset path
+set_input_delay -clock clk -max 0.0 [get_ports rst_n]
+set_input_delay -clock cfg_clk -max 0.0 [get_ports cfg_rst_n]
 set reset_pins [get_ports {rst_n cfg_rst_n}]
 set_max_delay 8.33 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
