@@ -1,41 +1,13 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 
-proc stop {message} {
-  puts "FAIL: $message"
-  exit 1
-}
+source [file join $root scripts corner_session.tcl]
 
-foreach name {CHECK_ODB CHECK_CORNER CHECK_MODE} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    stop "$name is not set"
-  }
-}
-set odb_file $::env(CHECK_ODB)
-set corner $::env(CHECK_CORNER)
-set mode $::env(CHECK_MODE)
-set kit [expr {[info exists ::env(CHECK_KIT)] ? $::env(CHECK_KIT) : "$root/build/kit/ihp-sg13g2"}]
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-
-# liberty of one corner
-set suffixes {
-  slow    {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-  typical {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
-  fast    {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
-}
-if {![dict exists $suffixes $corner]} {
-  stop "unknown corner $corner"
-}
-lassign [dict get $suffixes $corner] cell_lib macro_suffix
-set libs [list "$kit/lib/$cell_lib.lib"]
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-  lappend libs "$kit/lib/${macro}_$macro_suffix.lib"
-}
-set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$root/flow/constraints/knoll_stx_$mode.sdc"}]
-foreach file [concat [list $odb_file $sdc "$kit/setRC.tcl"] $libs] {
-  if {![file isfile $file]} {
-    stop "missing $file"
-  }
-}
+lassign [required_env {CHECK_ODB CHECK_CORNER CHECK_MODE}] odb_file corner mode
+set kit [optional_env CHECK_KIT "$root/build/kit/ihp-sg13g2"]
+set spef [optional_env CHECK_SPEF ""]
+set libs [corner_libs $kit $corner]
+set sdc [optional_env CHECK_SDC "$root/flow/constraints/knoll_stx_$mode.sdc"]
+require_files [concat [list $odb_file $sdc "$kit/setRC.tcl"] $libs]
 if {$spef ne "" && ![file isfile $spef]} {
   stop "missing $spef"
 }

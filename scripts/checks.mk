@@ -11,6 +11,8 @@ CHECK_SPEF_DIR ?= $(wildcard $(CHECKS_ROOT)/build/signoff/knoll_stx/parasitics)
 SPEF_slow = slow_1p08V_125C
 SPEF_typical = typ_1p20V_25C
 SPEF_fast = fast_1p32V_m40C
+# the one named, else the corner's from the sign-off's extraction
+CORNER_SPEF = $(or $(CHECK_SPEF),$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$(SPEF_$(1)).spef))
 CHECK_GDS ?= $(firstword $(wildcard $(CHECK_ECO)/6_final.gds $(CHECK_RESULTS)/6_final.gds) $(CHECK_ECO)/6_final.gds)
 CHECK_PYTHON ?= python3
 CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -21,6 +23,9 @@ CHECK_MODES = func shift
 CLOCK_TREE_LOGS = $(foreach corner,$(CHECK_CORNERS),\
 	$(foreach mode,$(CHECK_MODES),$(CHECKS)/clock_tree/$(corner)_$(mode).log))
 CLOCK_TREE = $(CHECK_OPENROAD) -exit -no_splash -threads 1 $(CHECKS_ROOT)/scripts/check_clock_tree.tcl
+RESET_RACE_LOGS = $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/reset_race/$(corner).log)
+RESET_RACE = $(CHECK_OPENROAD) -exit -no_splash -threads 1 $(CHECKS_ROOT)/scripts/check_reset_race.tcl
+CHECK_KIT ?= $(CHECKS_ROOT)/build/kit/ihp-sg13g2
 
 # a bad input must fail, and with the named message
 expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL: the bad input passed"; exit 1; fi; \
@@ -29,11 +34,11 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL: the bad input p
 
 .PHONY: own-checks check-reset-x check-reset-x-bad check-rules check-rules-bad check-clock-tree \
 	check-clock-tree-bad count-cells count-cells-bad check-scan check-scan-bad check-antennas check-antennas-bad \
-	check-index-copies check-index-copies-bad check-spares check-spares-bad
+	check-index-copies check-index-copies-bad check-spares check-spares-bad check-reset-race check-reset-race-bad
 
 own-checks: count-cells count-cells-bad check-reset-x check-reset-x-bad check-rules check-rules-bad \
 	check-clock-tree check-clock-tree-bad check-scan check-scan-bad check-antennas check-antennas-bad \
-	check-index-copies check-index-copies-bad check-spares check-spares-bad
+	check-index-copies check-index-copies-bad check-spares check-spares-bad check-reset-race check-reset-race-bad
 
 # four-state reset of the rtl
 check-reset-x:
@@ -91,7 +96,7 @@ check-clock-tree:
 $(CHECKS)/clock_tree/%.log:
 	mkdir -p $(@D)
 	CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
-		CHECK_SPEF=$(or $(CHECK_SPEF),$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$(SPEF_$(word 1,$(subst _, ,$*))).spef)) \
+		CHECK_SPEF=$(call CORNER_SPEF,$(word 1,$(subst _, ,$*))) \
 		timeout 900 $(CLOCK_TREE) > $@.run 2>&1 || \
 		{ tail -20 $@.run; exit 1; }
 	grep -q "^clock tree check done" $@.run
@@ -107,6 +112,35 @@ check-clock-tree-bad:
 	@$(call expect_failure,CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=typical CHECK_MODE=func \
 		CHECK_SDC=$(CHECKS)/clock_tree_bad/func.sdc timeout 900 $(CLOCK_TREE),\
 		$(CHECKS)/clock_tree_bad.log,"FAIL: cfg_clk reaches no register")
+
+# rst_n's clears reach the held read data later than rst_n reaches the first stage of its clear synchronizer,
+# at each corner in a session of its own
+check-reset-race:
+	rm -rf $(CHECKS)/reset_race
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -j $(CHECK_JOBS) CHECK_ODB=$(CHECK_ODB) \
+		CHECK_SPEF=$(CHECK_SPEF) CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) CHECK_KIT=$(CHECK_KIT) $(RESET_RACE_LOGS)
+	@grep -h "^read data: " $(RESET_RACE_LOGS)
+	@grep -h "^reset race corner " $(RESET_RACE_LOGS)
+	@test $$(grep -h "^reset race corner " $(RESET_RACE_LOGS) | wc -l) -eq $(words $(CHECK_CORNERS)) || \
+		{ echo "FAIL: reset race lines missing"; exit 1; }
+
+$(CHECKS)/reset_race/%.log:
+	mkdir -p $(@D)
+	CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$* CHECK_KIT=$(CHECK_KIT) \
+		CHECK_SPEF=$(call CORNER_SPEF,$*) timeout 900 $(RESET_RACE) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	grep -q "^reset race check done" $@.run
+	mv $@.run $@
+
+# the wire into the first stage of rst_n's clear synchronizer 5 ns slow (scripts/reset_race_late_stage.tcl, after
+# the functional SDC), so that the stage samples rst_n late
+check-reset-race-bad:
+	rm -rf $(CHECKS)/reset_race_bad
+	mkdir -p $(CHECKS)/reset_race_bad
+	cat $(CHECKS_ROOT)/flow/constraints/knoll_stx_func.sdc $(CHECKS_ROOT)/scripts/reset_race_late_stage.tcl \
+		> $(CHECKS)/reset_race_bad/func.sdc
+	@$(call expect_failure,CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=fast CHECK_KIT=$(CHECK_KIT) \
+		CHECK_SPEF=$(call CORNER_SPEF,fast) CHECK_SDC=$(CHECKS)/reset_race_bad/func.sdc timeout 900 $(RESET_RACE),\
+		$(CHECKS)/reset_race_bad.log,"FAIL: margin")
 
 # cell counts
 count-cells:

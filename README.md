@@ -113,7 +113,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 | `make signoff` | the flow to GDS (4 threads a stage, `PLACE_CORES` and `FLOW_CORES`, and 8 for the detailed route, `ROUTE_CORES`), the closure ECO (`ECO_CORES`, 8), the hand-off views, the whole sign-off run, which holds the committed views to those just built, and the project's own checks, then the power by cell kind and the clock tree by level |
 | `make eco` | the closure ECO on the routed database (`flow/eco_closure.tcl`: antennas, slew, capacitance, setup and hold, then a detailed route bounded at 16 passes, in up to four rounds while timing, antennas or falling router markers call for one, each after the first timed with an extraction made in a session of its own and scaled per corner; then `flow/eco_tree_layers.tcl` routes again on Metal4 and Metal5, alone, the clock nets above the leaf level that the ECO's routes took below Metal4), as the flow variant `eco` or the one that `ECO_VARIANT` names; `ECO_SCRIPT=$PWD/flow/eco_repair.tcl` runs the ECO that made the adopted layout of r07 (sign-off on a variant: `signoff run signoff/knoll_stx.toml -D variant=NAME`) |
 | `make eco-metal ECO_PATCH=FILE` | a metal-only ECO on the released database as the flow variant `metal` (`flow/eco_metal.tcl`): the patch's spares connected, only the changed nets routed with every other net held, then the report, netlist and GDS (integration notes, section Spare cells) |
-| `make own-checks` | the spare cells' mix, ties, padding and reach (`check-spares`), the four-state reset check, the product-rule report, skew and insertion by corner and mode, the cell counts, the scan shift through every chain, the kit's antenna deck on the GDS with each layer's protection counted on its own, and the proof that the DP's copies of its issue index equal the index (`check-index-copies`, SymbiYosys on the RTL), each with its bad-input case |
+| `make own-checks` | the spare cells' mix, ties, padding and reach (`check-spares`), the four-state reset check, the product-rule report, skew and insertion by corner and mode, the cell counts, the scan shift through every chain, the kit's antenna deck on the GDS with each layer's protection counted on its own, the reset race at the register port's load edge by corner (`check-reset-race`: rst_n's clears reach the held read data later than it reaches the first stage of its clear synchronizer), and the proof that the DP's copies of its issue index equal the index (`check-index-copies`, SymbiYosys on the RTL), each with its bad-input case |
 | `make endpoint-table` | the setup endpoints under +0.42 ns at the slow corner in each mode, one worst path each, grouped by launching and capturing unit and by cause (`scripts/endpoint_table.tcl` and `scripts/endpoint_table.py`, from the final layout and the sign-off's extraction, writing `build/checks/endpoints/`), run after `make signoff` |
 | `make power-split` | the workload's power from the sign-off's run in `build/signoff/knoll_stx`, by cell kind (`scripts/power_split.py`); `make signoff` runs it last |
 | `make clock-tree-report` | the clock trees by level, with each level's masters, loads and workload power, the leaf clusters' fan-out, the clock gates with their registers and enable duty, and the free-running register groups, from the sign-off's layout, extraction, activity and power (`scripts/clock_tree_report.py`, writing `build/checks/clock_tree_report.rst`); `make signoff` runs it after the power split |
