@@ -115,7 +115,7 @@ The plan was reviewed before design work against the requirements, by working co
      - H
      - Islands of 13 spare cells in the base layers, tied low, with every flip-flop within 150 um of a complete island (plan, section Spare cells), and a metal-only ECO stage that connects them (``make eco-metal``). Every release is built by one ``make signoff`` from an empty build, and release 1.4's empty build gave its databases byte for byte.
      - ``make check-spares`` and its two bad inputs; the sign-off's ``frozen`` check with ``keep = base_layers`` on the ECO's trial (run r29); run r27
-   * - 27. ``cfg_rst_n`` alone falls just before a clk edge during a register write. Its reset synchronizer cleared the clk half of the handshake at once, so ``access`` and ``write``, the load enables of the parameter, control and table registers, which ``cfg_rst_n`` does not clear, and of the read data, fell inside the edge's setup and hold window: a register could take part of a write, and a table entry's clock gate a runt clock. ``rst_n`` did the same to the read data.
+   * - 27. ``cfg_rst_n`` alone falls just before a clk edge during a register write. Its reset synchronizer cleared the clk half of the handshake at once, so ``access`` and ``write``, the load enables of the parameter, control and table registers, which ``cfg_rst_n`` does not clear, and of the read data, fell inside the edge's setup and hold window: a register could take part of a write, and a table entry's clock gate a runt clock. ``rst_n`` did the same to the read data. ``rst_n`` also clears the registers behind the read multiplexer at once, so a read whose access cycle it struck could load a mix of old and reset bits, and its acknowledge still reached the cfg_clk half.
      - H
-     - Each half of the handshake is cleared synchronously to its own clock through two-flop synchronizers (``stx_clear_sync``): the clk half by either reset at the third clk edge after it falls, the cfg_clk half by ``cfg_rst_n`` at the third cfg_clk edge, so ``port_req`` falls and the held address and data load again only after the clk half is cleared. ``cfg_ack`` still falls at once.
-     - assertions in ``stx_sync``, ``stx_regs`` and ``stx_cfg_port`` that the handshake state changes only at rising edges of its clock, in every bench run; on the previous RTL they fail the ``regs`` run and the four ``resets`` runs
+     - Each half of the handshake is cleared synchronously to its own clock through two-flop synchronizers (``stx_clear_sync``): the clk half by either reset at the third clk edge after it falls, the cfg_clk half by ``cfg_rst_n`` at the third cfg_clk edge, so ``port_req`` falls and the held address and data load again only after the clk half is cleared. ``cfg_ack`` still falls at once. The clk half acknowledges an access two clk edges after it loads the read data, and the clear, whose first stage samples ``rst_n`` at that load edge, drops the acknowledge of an access that the reset reached; the access is served again after the reset.
+     - assertions in ``stx_sync``, ``stx_regs`` and ``stx_cfg_port`` that the handshake state changes only at rising edges of its clock, in every bench run; on the previous RTL they fail the ``regs`` run and the four ``resets`` runs; an assertion in ``stx_regs`` that an access whose cycle ``rst_n`` fell in is not acknowledged, which fails the four ``resets`` runs on the RTL before the acknowledge was delayed; the margin between the two arrivals of ``rst_n`` on the layout (``make check-reset-race``)

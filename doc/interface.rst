@@ -234,7 +234,7 @@ When a frame ends, for any reason, every complete column of it gets its descript
 Register port
 -------------
 
-The port uses a four-phase handshake on ``cfg_clk``. The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and, for a write, ``cfg_wdata``, and holds them all until it sees ``cfg_ack`` high. The block raises ``cfg_ack`` once the access is done in the clk domain. ``STATUS`` and ``ERR`` follow the ports within two clk cycles. For a read, ``cfg_rdata`` is valid and holds its value in every cycle in which ``cfg_ack`` is high. It is not defined at other times, nor after a write. The host then lowers ``cfg_req``, and the block lowers ``cfg_ack``. ``cfg_ack`` rises only while ``cfg_req`` is high, at most once for each request, and it falls only after ``cfg_req`` is low. The host may raise ``cfg_req`` again once it sees ``cfg_ack`` low. A transfer takes about three clk cycles and six cfg_clk cycles. While the clk domain is in reset, a request waits, and it is served once that domain is out of reset.
+The port uses a four-phase handshake on ``cfg_clk``. The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and, for a write, ``cfg_wdata``, and holds them all until it sees ``cfg_ack`` high. The block raises ``cfg_ack`` once the access is done in the clk domain. ``STATUS`` and ``ERR`` follow the ports within two clk cycles. For a read, ``cfg_rdata`` is valid and holds its value in every cycle in which ``cfg_ack`` is high. It is not defined at other times, nor after a write. The host then lowers ``cfg_req``, and the block lowers ``cfg_ack``. ``cfg_ack`` rises only while ``cfg_req`` is high, at most once for each request, and it falls only after ``cfg_req`` is low. The host may raise ``cfg_req`` again once it sees ``cfg_ack`` low. A transfer takes about five clk cycles and six cfg_clk cycles: the bench measures 225 ns for one read at 120 MHz and 40 MHz, from the cfg_clk cycle in which it raises ``cfg_req`` to the one in which it sees ``cfg_ack`` low. While the clk domain is in reset, a request waits, and it is served once that domain is out of reset.
 
 Every register is 32 bits wide at a word address. Bits not listed read as zero and ignore writes. An unmapped address reads as zero and ignores writes, without an error.
 
@@ -350,7 +350,7 @@ A domain leaves reset at the second rising edge of its clock after its reset pin
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - The clk domain is cleared: ``CTRL``, parameters, tables, the ingress, DP, traceback, height stage and egress. ``ERR`` becomes 0x01. Descriptors not yet taken are lost, ``cost_ready`` and ``stx_valid`` are low during the reset. The clk half of the register crossing is cleared at the third rising clk edge after ``rst_n`` falls. A request whose acknowledge the cfg_clk half had not caught by then is served after the reset, on the cleared registers. A request whose acknowledge it had caught completes with its access, so a write is then cleared by the reset, which ``ERR.reset`` shows. Either way the transfer completes once at the port, and a read returns either the value before the reset or the value after it.
+     - The clk domain is cleared: ``CTRL``, parameters, tables, the ingress, DP, traceback, height stage and egress. ``ERR`` becomes 0x01. Descriptors not yet taken are lost, ``cost_ready`` and ``stx_valid`` are low during the reset. The clk half of the register crossing is cleared at the third rising clk edge after ``rst_n`` falls. It acknowledges an access at the second rising clk edge after the edge that serves it, so an access served at the first edge after ``rst_n`` falls, or later, is not acknowledged. A request whose acknowledge the cfg_clk half had not caught by the clear is served after the reset, on the cleared registers. A request whose acknowledge it had caught was served before ``rst_n`` fell and completes with that access, so a write is then cleared by the reset, which ``ERR.reset`` shows. Either way the transfer completes once at the port, and a read returns either the value before the reset or the value after it.
    * - ``cfg_rst_n`` alone
      - ``cfg_ack`` falls at once. The cfg_clk half of the register crossing is cleared at the third rising cfg_clk edge after ``cfg_rst_n`` falls, and the clk half through its own synchronizer at the third rising clk edge, before the held address and data can change. A write that the clk half takes before its clear takes effect once, with its own address and data; otherwise it has no effect. The clk domain's registers, tables and traffic are untouched.
    * - both

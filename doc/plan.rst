@@ -322,7 +322,7 @@ The check is weaker than the schedule in these places. The word that a walk step
 Clocks, resets and test
 -----------------------
 
-``clk`` runs the datapath at 8.33 ns. ``cfg_clk`` runs only the register port at 25 ns and is unrelated to ``clk``. The register port crosses by a four-phase request and acknowledge, each flag through a two-flop synchronizer. Address, write data and read data are held in registers that have no reset and load only while their own flag is low, so a transfer either completes once with its own data or does not complete. Each half of the handshake is cleared synchronously to its own clock, through two-flop synchronizers (``stx_clear_sync``), so its state and the load enables that it drives change only at rising edges of that clock: the cfg_clk half by ``cfg_rst_n``, the clk half by either reset. Each clear acts at the third rising edge of its clock after the reset falls, and one edge later if the synchronizer's first stage resolves late. The clk half, at least three times as fast, is therefore cleared before ``port_req`` falls and the held address and data can load again. ``cfg_ack`` is a flip-flop that follows the acknowledge state and that the cfg_clk domain's reset synchronizer clears at once. Assertions in ``stx_sync``, ``stx_regs`` and ``stx_cfg_port`` check in every bench run that the handshake state changes only at rising edges of its clock. ``ERR.reset`` records that the clk domain was reset.
+``clk`` runs the datapath at 8.33 ns. ``cfg_clk`` runs only the register port at 25 ns and is unrelated to ``clk``. The register port crosses by a four-phase request and acknowledge, each flag through a two-flop synchronizer. Address, write data and read data are held in registers that have no reset and load only while their own flag is low, so a transfer either completes once with its own data or does not complete. Each half of the handshake is cleared synchronously to its own clock, through two-flop synchronizers (``stx_clear_sync``), so its state and the load enables that it drives change only at rising edges of that clock: the cfg_clk half by ``cfg_rst_n``, the clk half by either reset. Each clear acts at the third rising edge of its clock after the reset falls, and one edge later if the synchronizer's first stage resolves late. The clk half, at least three times as fast, is therefore cleared before ``port_req`` falls and the held address and data can load again. The clk half loads the read data at the edge that ends its access cycle and acknowledges two edges later. ``rst_n`` clears the registers behind the read multiplexer at once, so its assertion can change the multiplexer's output inside an access cycle; the first stage of its clear synchronizer samples ``rst_n`` at the same edge, and a low sample clears the clk half at the second edge after it, before the acknowledge rises. An access that the reset has reached is therefore not acknowledged, and is served again after the reset. This holds while ``rst_n`` reaches that first stage, with its setup time, before the clears reach the read data's D pins within their hold time; ``make check-reset-race`` measures the margin on the layout at each corner. ``cfg_ack`` is a flip-flop that follows the acknowledge state and that the cfg_clk domain's reset synchronizer clears at once. Assertions in ``stx_sync``, ``stx_regs`` and ``stx_cfg_port`` check in every bench run that the handshake state changes only at rising edges of its clock. A further assertion in ``stx_regs`` checks that an access whose cycle ``rst_n`` fell in is not acknowledged in the three edges after its load edge. ``ERR.reset`` records that the clk domain was reset.
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. While a domain is in reset its ports take nothing. The minimum reset length of four cfg_clk cycles lets the cfg_clk half's clear act before the reset ends, and the clk half, cleared from its third clk edge until the third after the release, never sees a request from before the reset.
 
