@@ -1,6 +1,8 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/knoll_stx.toml
 JOBS ?= 8
+# the bars of the whole run in make signoff: a release's, with nothing open
+BARS ?= --release
 
 .PHONY: all bench mutants coverage ci-checks cases model-test early ci signoff power-split clock-tree-report clean \
 	check-flow-messages check-flow-messages-bad check-spare-mix check-spare-mix-bad
@@ -34,14 +36,14 @@ early:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
 # the whole sign-off from a clean checkout: the flow to GDS, the views, which the command compares with the
-# committed ones, the command and the own checks
+# committed ones, the command at the release bars and the own checks
 signoff: finish
 	$(SIGNOFF) run $(CONFIG) -D variant=base --only parasitics -j $(JOBS) --out build/signoff/knoll_stx
 	$(MAKE) --no-print-directory eco
 	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(JOBS) --out build/signoff/knoll_stx
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/knoll_stx || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(BARS) -j $(JOBS) --out build/signoff/knoll_stx || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory power-split || status=1; \
 	$(MAKE) --no-print-directory clock-tree-report || status=1; \
