@@ -1,7 +1,26 @@
 knoll-stx integration notes
 ===========================
 
-knoll-stx is delivered as a hard macro in IHP SG13G2: its GDS, a LEF abstract, a Liberty timing model for each of the slow, typical and fast corners, the final netlist, SPEF for each corner and the SDC of each mode. This document gives what the chip must provide and what it may use over the block. Every figure below names the run that made it. The figures are those of release 1.3 (commit f54aa46, runs/release-1.3.rst), which is signed off and whose clean build equals release 1.2's (commit d158348, runs/release-1.2.rst) byte for byte in its databases, views, timing reports and power. Its views are the ones committed in ``views/``: the layout of run r21's trial T7 (runs/r21-clock-tree-trials.rst), which is release 1.1's placement with the clock tree sized to its load, taken through the flow's route and the closure ECO, and which ``make signoff`` rebuilt byte for byte in a clean clone of d158348. Release 1.3's release run gives SIGNOFF PASS, where 1.2's failed on the bench's mutant bar alone, because 1.3's bench also checks the SRAMs' activity. Its layout passes the four product rules and the project's antenna check. Release 1.1 (commit 560985f, runs/release-1.1.rst) carries the views of runs r17 and r18, and the integration notes at commit 025693e give their figures. The port timing and clock arcs below were read from its timing models by ``scripts/view_figures.py``.
+knoll-stx is delivered as a hard macro in IHP SG13G2: its GDS, a LEF abstract, a Liberty timing model for each of the slow, typical and fast corners, the final netlist, SPEF for each corner and the SDC of each mode. This document gives what the chip must provide and what it may use over the block. Every figure below names the release or run that made it. The views committed in ``views/`` are those of release 1.7 (commit ed54b5c, runs/release-1.7.rst). Sections Release 1.7, Port timing, Timing exceptions and Resets give 1.7's figures; the other sections keep the figures of the releases that they name, since 1.7 keeps the outline, pins, supplies, modes and port budgets of 1.4 to 1.6. The port timing and clock arcs were read from the timing models by ``scripts/view_figures.py``. The releases before 1.4 are described in their records (runs/release-1.0.rst to runs/release-1.3.rst) and in this document at their commits.
+
+Release 1.7
+-----------
+
+Release 1.7 carries a new layout of a changed register port (runs/release-1.7.rst, run r31), and its views are committed in ``views/``. Three things change for the chip.
+
+**A register transfer takes two clk cycles longer.** The clk half acknowledges a transfer two clk edges after the edge that loads it, and drops the acknowledge when the synchronous clear of ``rst_n`` acts in between. A transfer whose load edge met the fall of ``rst_n`` is then served again after the reset, and a read returns either the value before the reset or the value after it, never a mix of their bits (interface document, sections Register port and Resets). A transfer takes about five clk cycles and six cfg_clk cycles: the bench measures 225 ns for one read at 120 MHz and 40 MHz, where 1.6 took 200 ns.
+
+**The reset ports carry an input delay.** Both modes' SDCs give each reset port an input delay of zero on its own clock::
+
+    set_input_delay -clock clk -max 0.0 [get_ports rst_n]
+    set_input_delay -clock cfg_clk -max 0.0 [get_ports cfg_rst_n]
+
+and the written SDCs in ``views/`` hold the same as ``set_input_delay 0.000000 -clock [get_clocks {clk}] -rise -max -add_delay [get_ports {rst_n}]`` and its ``-fall`` twin (likewise for ``cfg_rst_n``). The delay only gives the reset paths a start point, so that the one-period bound of the reset exception also times the paths from each port into the first stages of the three clear synchronizers, which sample the resets at D pins and which 1.6 left untimed (section Timing exceptions). The chip drives the reset ports as before: asserted asynchronously, released without regard to either clock (section Resets).
+
+**New timing models.** The models change with the new layout. The reset ports' arcs now hold both the recovery to the reset synchronizers and the setup to the clear synchronizers' first stages, which the models give as one setup arc (section Port timing). ``make check-clock-tree`` on the final layout gives the clk registers' insertion at 1.923 to 2.339 ns at slow (1.6: 1.971 to 2.566 ns), 1.232 to 1.509 ns at typical and 0.842 to 1.033 ns at fast, and the memory clock pins' at 1.120 to 1.217 ns at slow; cfg_clk's at 0.499 to 0.533 ns at slow.
+
+On the layout ``make check-reset-race`` gives the margin by which the first stage of ``u_rst_clk_clear_sync`` samples a fall of ``rst_n`` before that fall can change the held read data at the load edge: 1.331 ns at slow, 0.709 ns at typical and 0.356 ns at fast. The chip has no part in it, since both paths start at the one pin.
+
 
 Release 1.5
 -----------
@@ -452,9 +471,9 @@ The block was closed to the budgets below, given in its SDCs as external delays 
      - 25% of the period
      - 25% of the period
 
-In the shift mode every port has 10 ns (25% of 40 ns) on its own clock. ``rst_n`` and ``cfg_rst_n`` have no budget, and their paths are bounded to 8.33 ns instead (section Timing exceptions).
+In the shift mode every port has 10 ns (25% of 40 ns) on its own clock. ``rst_n`` and ``cfg_rst_n`` have no budget. In both modes each carries an input delay of zero on its own clock (``rst_n`` on ``clk``, ``cfg_rst_n`` on ``cfg_clk``), which only gives its paths a start point, so that the paths into the clear synchronizers' first stages are timed too; their paths are bounded to 8.33 ns, with no hold check (section Timing exceptions).
 
-The timing models turn this into arcs at the block's pins, counted from the edge at the clock pin. The table gives the worst of each group of ports over its bits and both edges, from the models of release 1.2. A setup figure is the time by which the data must arrive before the clock edge, and a negative one allows it after the edge. A hold figure is the time for which it must stay after the edge. Clock-to-output figures are at a 10 fF load, the largest and, in parentheses, the smallest.
+The timing models turn this into arcs at the block's pins, counted from the edge at the clock pin. The table gives the worst of each group of ports over its bits and both edges, from the models of release 1.7. A setup figure is the time by which the data must arrive before the clock edge, and a negative one allows it after the edge. A hold figure is the time for which it must stay after the edge. Clock-to-output figures are at a 10 fF load, the largest and, in parentheses, the smallest.
 
 .. list-table::
    :header-rows: 1
@@ -466,76 +485,76 @@ The timing models turn this into arcs at the block's pins, counted from the edge
      - fast (ns)
    * - ``cost_valid``, ``cost_sof``, ``cost_soc``
      - setup, hold to ``clk``
-     - 1.881, 1.207
-     - 1.041, 0.797
-     - 0.546, 0.569
+     - 1.521, 1.231
+     - 0.856, 0.801
+     - 0.488, 0.559
    * - ``cost_data``
      - setup, hold to ``clk``
-     - -0.906, 1.232
-     - -0.597, 0.801
-     - -0.426, 0.550
+     - -0.958, 1.271
+     - -0.622, 0.811
+     - -0.437, 0.541
    * - ``stx_ready``
      - setup, hold to ``clk``
-     - 0.331, 1.496
-     - 0.159, 0.968
-     - 0.044, 0.677
+     - 0.721, 0.959
+     - 0.434, 0.612
+     - 0.240, 0.416
    * - ``scan_in[7:0]``
      - setup, hold to ``clk``
-     - -0.683, 1.357
-     - -0.480, 0.915
-     - -0.350, 0.648
+     - -0.800, 1.502
+     - -0.540, 0.992
+     - -0.387, 0.696
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - setup, hold to ``cfg_clk``
-     - 0.606, 0.274
-     - 0.329, 0.163
-     - 0.181, 0.106
+     - 0.480, 0.063
+     - 0.279, 0.042
+     - 0.157, 0.023
    * - ``scan_in[8]``
      - setup, hold to ``cfg_clk``
-     - 0.130, 0.006
-     - 0.052, 0.019
-     - 0.025, 0.023
+     - 0.288, -0.142
+     - 0.142, -0.064
+     - 0.076, -0.025
    * - ``rst_n``
-     - recovery to ``clk``
-     - -1.588
-     - -1.025
-     - -0.706
+     - recovery and setup to ``clk``
+     - -1.429
+     - -0.934
+     - -0.647
    * - ``cfg_rst_n``
-     - recovery to ``clk``, ``cfg_clk``
-     - -1.483, -0.110
-     - -0.962, -0.076
-     - -0.667, -0.052
+     - recovery and setup to ``clk``, ``cfg_clk``
+     - -1.486, 0.111
+     - -0.962, 0.057
+     - -0.662, 0.030
    * - ``cost_ready``
      - clock to output from ``clk``
-     - 3.307 (3.215)
-     - 2.057 (1.992)
-     - 1.354 (1.322)
+     - 2.797 (2.774)
+     - 1.754 (1.738)
+     - 1.166 (1.157)
    * - ``stx_valid``, ``stx_data``
      - clock to output from ``clk``
-     - 2.887 (2.545)
-     - 1.823 (1.609)
-     - 1.221 (1.086)
+     - 2.858 (2.602)
+     - 1.791 (1.643)
+     - 1.189 (1.106)
    * - ``scan_out[7:0]``
      - clock to output from ``clk``
-     - 3.221 (2.527)
-     - 1.987 (1.622)
-     - 1.297 (1.112)
+     - 2.874 (2.530)
+     - 1.810 (1.613)
+     - 1.229 (1.095)
    * - ``cfg_ack``, ``cfg_rdata``
      - clock to output from ``cfg_clk``
-     - 1.319 (1.141)
-     - 0.810 (0.705)
-     - 0.523 (0.462)
+     - 1.331 (1.019)
+     - 0.812 (0.636)
+     - 0.522 (0.420)
    * - ``scan_out[8]``
      - clock to output from ``cfg_clk``
-     - 1.238 (1.222)
-     - 0.770 (0.759)
-     - 0.501 (0.495)
+     - 1.037 (1.032)
+     - 0.644 (0.644)
+     - 0.426 (0.425)
 
-The large hold figures on the clk inputs are the clock tree's insertion delay, which the chip's clk driver sees ahead of the registers. The 20 bits of ``stx_data`` and the 2 bits of ``cfg_rdata`` that are constant zero have no arc, nor have the 2 unused bits of ``cfg_wdata`` (15 and 14), or ``scan_en`` and ``test_mode``, which the functional constraints hold at zero.
+The large hold figures on the clk inputs are the clock tree's insertion delay, which the chip's clk driver sees ahead of the registers. The rows of ``rst_n`` and ``cfg_rst_n`` give the worst of their recovery arcs to the reset synchronizers and, since 1.7, their setup arcs to the clear synchronizers' first stages, which the models merge into one setup arc for each clock. Each of those flip-flops is the first stage of a two-flop synchronizer, so the chip may release the resets without regard to either clock and need not meet these arcs (section Resets). The 20 bits of ``stx_data`` and the 2 bits of ``cfg_rdata`` that are constant zero have no arc, nor have the 2 unused bits of ``cfg_wdata`` (15 and 14), or ``scan_en`` and ``test_mode``, which the functional constraints hold at zero.
 
 Timing exceptions
 -----------------
 
-The SDCs hold 16 exceptions in all, each with a written reason. The release run of 1.2 counted 25,240 excepted endpoints against 54,970 timed ones in the two modes. It counts an endpoint once for each exception and mode that covers it, so the figure is the sum of the last column below over every exception, the four case analyses aside: 4,468 in func (2,234 endpoints, each under a maximum delay and a false hold path) and 20,772 in shift (10,386 endpoints). The counts for each SDC line are those of the sign-off's exception audit of release 1.2 (slow corner). The groups were found with OpenSTA on the layout of r14, and the reset group again on that of r16.
+The SDCs hold 16 exceptions in all, each with a written reason. The sign-off run of release 1.7's build counted 25,536 excepted endpoints against 55,818 timed ones in the two modes. It counts an endpoint once for each exception and mode that covers it, so the figure is the sum of the last column below over every exception, the four case analyses aside: 4,472 in func (2,236 endpoints, each under a maximum delay and a false hold path) and 21,064 in shift (10,532 endpoints). The SDC line numbers and the counts for each line are those of the sign-off's exception audit of that run (slow corner). The groups were found with OpenSTA on 1.7's final layout and extraction at the slow corner, one mode a session, as the endpoints of the worst path to each endpoint from the reset ports and between the two clocks.
 
 .. list-table::
    :header-rows: 1
@@ -543,21 +562,21 @@ The SDCs hold 16 exceptions in all, each with a written reason. The release run 
    * - Mode
      - Exception (SDC line)
      - Written reason
-     - Endpoints in 1.2
+     - Endpoints in 1.7
    * - func
      - ``set_case_analysis 0`` on ``test_mode`` and ``scan_en`` (15, 16)
      - "functional mode", with "the flow leaves both pins free (SCAN_PINS_FREE), so that the shift paths are timed and get hold repair"
      - none counted
    * - func
-     - ``set_max_delay 8.33 -ignore_clock_latency -from {rst_n cfg_rst_n}`` (78) and ``set_false_path -hold`` from the same (79)
-     - "rst_n and cfg_rst_n are asserted asynchronously and released through a two-flop synchronizer in their own domain, and the register crossing's two halves take them through two-flop synchronizers as synchronous clears, so their paths get a bound of one clk period and no hold check"
-     - 8 each: ``RESET_B`` of the 6 flip-flops of the three reset synchronizers (``u_clk_reset_sync``, ``u_cfg_clk_reset_sync``, ``u_cfg_reset_sync``) and 2 inputs of their test bypass gates, where ``test_mode`` = 0 ends the path
+     - ``set_max_delay 8.33 -ignore_clock_latency -from {rst_n cfg_rst_n}`` (91) and ``set_false_path -hold`` from the same (92), after an input delay of zero on each port's own clock (88, 89)
+     - "rst_n and cfg_rst_n are asserted asynchronously and released through a two-flop synchronizer in their own domain, and the register crossing's two halves take them through two-flop synchronizers as synchronous clears, so their paths get a bound of one clk period and no hold check", and "an input delay of zero on each pin's own clock gives their paths a start point, so that the paths into the first stages of the clear synchronizers, which sample the pins at D pins, are timed too"
+     - 9 each: ``RESET_B`` of the 4 flip-flops of the two reset synchronizers (``u_clk_reset_sync``, ``u_cfg_reset_sync``), ``D`` of the first stages of the three clear synchronizers (``u_rst_clk_clear_sync``, ``u_cfg_rst_clk_clear_sync``, ``u_cfg_clear_sync``), which 1.6 left untimed, and 2 inputs of the synchronizers' test bypass gates, where ``test_mode`` = 0 ends the path
    * - func
-     - ``set_max_delay 8.33 -ignore_clock_latency`` from ``cfg_clk`` to ``clk`` (84) and ``set_false_path -hold`` on the same (86)
+     - ``set_max_delay 8.33 -ignore_clock_latency`` from ``cfg_clk`` to ``clk`` (97) and ``set_false_path -hold`` on the same (99)
      - "the request and acknowledge flags cross through stx_sync two-flop synchronizers, and address, write data and read data are held while their flag is in flight, so each crossing path needs only a bound of one clk period"
-     - 2,195 each: ``D`` of 2,003 clk registers in ``u_regs`` (1,920 table entries, 46 parameter bits, 30 read-data bits, 5 ``ERR`` bits, ``run`` and the request synchronizer's first stage) and ``GATE`` of its 192 table clock gates
+     - 2,196 each: ``D`` of 2,003 clk registers in ``u_regs``, ``GATE`` of its 192 table clock gates, and ``D`` of the first stage of ``u_cfg_rst_clk_clear_sync``, which samples ``cfg_rst_n`` (on cfg_clk since 1.7) in the clk domain
    * - func
-     - the same from ``clk`` to ``cfg_clk`` (85, 87)
+     - the same from ``clk`` to ``cfg_clk`` (98, 100)
      - as above
      - 31 each: ``D`` of the 30 ``cfg_rdata`` registers and the acknowledge synchronizer's first stage in ``u_cfg_port``
    * - shift
@@ -565,13 +584,15 @@ The SDCs hold 16 exceptions in all, each with a written reason. The release run 
      - "test mode bypasses the reset synchronizers and opens every clock gate", and "the scan enable selects every chain for the whole shift"
      - none counted
    * - shift
-     - ``set_max_delay 8.33 -ignore_clock_latency -from {rst_n cfg_rst_n}`` (49) and ``set_false_path -hold`` from the same (50)
-     - "in test mode the reset pins bypass the synchronizers and clear the registers directly, and they are held inactive while shifting, so their paths get a bound of one functional clk period and no hold check"
-     - 8,160 each: ``RESET_B`` of the 8,156 flip-flops that have an asynchronous reset (DP 3,261, register block 1,981, accumulators 1,963, height stage 304, traceback 155, decision store 152, ingress 134, ring 109, egress 91, reset synchronizers 6) and four more pins in the reset nets' fan-out: on the layout of release 1.2, traced from both reset ports through the buffers and bypass gates with OpenROAD, the inputs of the closure ECO's antenna diodes (``sg13g2_antennanp``) ``gatediode_47``, ``ANTENNA_247`` and ``ANTENNA_248`` on ``clk_rst_n`` and ``ANTENNA_28`` on ``net22151`` (on r17 and 1.1 one such diode, on r14 five)
+     - ``set_max_delay 8.33 -ignore_clock_latency -from {rst_n cfg_rst_n}`` (61) and ``set_false_path -hold`` from the same (62), after the same input delays (58, 59)
+     - "in test mode the reset pins bypass the synchronizers and clear the registers directly, and they are held inactive while shifting, so their paths get a bound of one functional clk period and no hold check", and the input delays' reason as in func
+     - 8,301 each: ``RESET_B`` of the 8,287 flip-flops that have an asynchronous reset (DP 3,401, register block 1,973, accumulators 1,963, height stage 304, traceback 155, decision store 152, ingress 134, ring 109, egress 91, the reset synchronizers 4, ``u_cfg_port`` 1), and ``D`` of 14 flip-flops that the reset pins reach through the test bypass: the first stages of the three clear synchronizers, 6 in ``u_cfg_port`` and 5 in ``u_regs``
    * - shift
-     - ``set_max_delay 8.33 -ignore_clock_latency`` and ``set_false_path -hold`` between ``cfg_clk`` and ``clk``, both ways (55 to 58)
+     - ``set_max_delay 8.33 -ignore_clock_latency`` and ``set_false_path -hold`` between ``cfg_clk`` and ``clk``, both ways (67 to 70)
      - "chains never mix the two clocks, and the functional crossings through stx_sync keep the same bound as in the functional mode"
-     - 2,195 and 31 each, the same registers as in func
+     - 2,200 from ``cfg_clk`` to ``clk`` (``D`` of 2,007 registers in ``u_regs``, four more than in func, which were not traced; its 192 clock gates; ``u_cfg_rst_clk_clear_sync``'s first stage) and 31 from ``clk`` to ``cfg_clk``, each
+
+Release 1.6 removed the reset synchronizer of the cfg_clk reset in the clk domain (``u_cfg_clk_reset_sync``), whose flip-flops the tables of 1.2 to 1.5 counted; the clk domain takes ``cfg_rst_n`` only through ``u_cfg_rst_clk_clear_sync`` as a synchronous clear.
 
 The multicycle paths of the functional SDC apply only in the flow, where ``SCAN_PINS_FREE`` frees the test pins, and not in the sign-off or in the SDCs delivered.
 
@@ -584,7 +605,7 @@ The sequence at power-up is:
 
 1. Both clocks running and both resets low for at least 100 ns.
 2. Both resets released, in either order.
-3. An access may start at any time after ``cfg_rst_n`` is released. A request raised or still high while ``cfg_rst_n`` is low waits, and is then served once as a new access. It waits for the clk domain's synchronizer when ``rst_n`` was released later.
+3. An access may start at any time after ``cfg_rst_n`` is released. A request raised or still high while ``cfg_rst_n`` is low waits, and is then served once as a new access. It waits for the clk domain's synchronizer when ``rst_n`` was released later. A transfer that ``rst_n`` meets in its clk half, wherever in the clk cycle it falls, is either completed with the value before the reset or left unacknowledged and served once after the reset (section Release 1.7).
 4. A beat may be offered on the north edge in the first clk cycle after ``rst_n`` is released. It waits for ``cost_ready``.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and the reset pins clear the registers directly. Both resets must then be held high while shifting.

@@ -386,4 +386,23 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 0 (sign-off)
      -
      - release-1.6.rst
-
+   * - r31 a read that meets ``rst_n``
+     - aa595ce, 8c0d2de
+     - RTL and bench: the register port acknowledges two clk edges after the load edge; the assertion ``a_struck_transfer_unacknowledged`` fails the four ``resets`` runs on the previous RTL (bench 12 of 16) and passes on the new (16 of 16), transfer 225.0 ns (200.0 before); reset ports given an input delay in both SDCs, early sign-off on 1.6's placement passing ``constrained`` 19 of 19; ``make check-reset-race`` on 1.6's layout: margin +1.123 ns slow, +0.566 ns typical, +0.252 ns fast
+     -
+     -
+     -
+     -
+     -
+     -
+     - r31-read-reset.rst
+   * - release 1.7 build, the delayed acknowledge
+     - ed54b5c (aa595ce to the sign-off)
+     - one ``make signoff`` from an empty build: 29 passed, rebuilt and record failing on 1.6's views and record alone; every own check passed, reset race margin +0.356 ns at fast; clk skew 0.417 ns at slow, over the project's 0.40 ns; workload 58.707 mW
+     - +0.590
+     - 0.0
+     - +0.051
+     - 0
+     - 0 (sign-off)
+     - 2,363,064 (sign-off)
+     - release-1.7.rst

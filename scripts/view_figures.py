@@ -34,8 +34,9 @@ GROUPS = [
     (("cfg_ack", "cfg_rdata"), "output", ("cfg_clk",)),
     (("scan_out[8]",), "output", ("cfg_clk",)),
 ]
-ARC_NAMES = {"setup": "setup, hold to", "recovery": "recovery to", "output": "clock to output from"}
-# write_timing_model gives the reset pins' recovery arcs as setup_rising
+ARC_NAMES = {"setup": "setup, hold to", "recovery": "recovery and setup to", "output": "clock to output from"}
+# write_timing_model gives the reset pins' recovery arcs as setup_rising, merged with their setup arcs into the
+# clear synchronizers' first stages
 RECOVERY_TYPES = ("recovery_rising", "setup_rising")
 CONSTRAINT_TABLES = ("rise_constraint", "fall_constraint")
 DELAY_TABLES = ("cell_rise", "cell_fall")
