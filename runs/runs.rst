@@ -406,3 +406,13 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 0 (sign-off)
      - 2,363,064 (sign-off)
      - release-1.7.rst
+   * - release 1.7, the delayed acknowledge
+     - ed54b5c
+     - signed off: one ``make signoff`` from an empty build of ed54b5c, status 0, SIGNOFF PASS at the release bars with 31 passed, every own check passing; databases and views equal the first build's byte for byte; the release run on the first build also SIGNOFF PASS, 31 passed
+     - +0.590
+     - 0.0
+     - +0.051
+     - 0
+     - 0 (sign-off)
+     - 2,363,064 (sign-off)
+     - release-1.7.rst
