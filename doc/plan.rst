@@ -105,6 +105,8 @@ The pass of column ``c`` computes ``M_c`` and ``bp_c`` from ``S_{c-1}``. It runs
 
 At a frame's end a sweep of 64 cycles does the work of group 0 alone, forming ``S_n`` and ``a_n``.
 
+An operation ends four cycles after its last issue, so that the next operation's sum for disparity 0 comes in the first cycle in which ``norm_c`` holds the last group's lane results. Started a cycle earlier, the next operation would form ``S_c(0)`` with the minimum over groups 0 to 6 alone. That changes a decision only where the minimum of ``M_c`` lies in the last group alone and the next operation starts as soon as the pass ends, as it does at full rate. The last three frames of the ``fresh`` case (run ``frames``) hold two columns each at full rate, and their sweeps decide 56, 60 and 63 over disparity 0 by a margin of 100, which the minimum over groups 0 to 6 would reverse.
+
 The issue index ``j`` counts the cycles of a group and selects from three tables of 64 entries: ``S_{c-1}(j)`` from the state banks, ``Z(j)`` from the distance table and the data cost from the accumulator's held totals. On releases 1.2 and 1.3 one binary index drove every entry of all three tables through 64:1 multiplexers, and the worst setup path spent 4.9 of its 6.8 ns in a chain of thirteen placement buffers fanning index bit 0 out to the distance table's select (runs/release-1.2.rst, Worst paths). The DP now holds the index four times more, one copy for each select. The distance table and the accumulator each take a one-hot copy of 64 bits (``issue_distance_hot``, and ``issue_data_hot``, which reaches the accumulator as ``data_select``): bit 0 at reset and when an operation starts, and otherwise a rotation by one place, as the binary index counts up modulo 64, so that bit ``i`` is set exactly when the index is ``i``. Their selects are AND-OR trees over the 64 entries, and each bit drives the gates of one entry. The two state banks keep 64:1 multiplexers, each bank with a binary copy of its own (``issue_state_index``), reset and restarted with the index and counting with it. A one-hot select of the state banks was tried too (run r24): the placer then laid each bank out in bit slices, with an entry's 16 registers up to 930 um apart instead of 300, and the trees below the entries' clock gates came out so late that the leaf balancing padded 965 of 1,727 leaves (292 of 1,768 on 1.3). Each copy's next value depends on its own bits, so synthesis keeps the copies apart, and the netlist holds every one. The cycle behaviour is that of the single binary index: every bench run prints the same column period, latency and memory activity counts as before the change.
 
 Column schedule

@@ -390,7 +390,19 @@ def fresh(rng):
         data = [9000 + rng.randint(0, 600) for _ in range(model.DISPARITIES)]
         data[26] = 8850 + rng.randint(0, 40)
         columns.append(column_from_data(rng, data))
-    return cfg, frame_words(columns[:2]) + frame_words(columns[2:])
+    words = frame_words(columns[:2]) + frame_words(columns[2:])
+
+    # frames whose sweep decides a near object in the last lane group over disparity 0 by 100,
+    # a margin that a norm taken over groups 0 to 6 alone would reverse
+    for near in [56, 60, 63]:
+        columns = []
+        for lead in [200, -100]:
+            data = [9000 + rng.randint(0, 600) for _ in range(model.DISPARITIES)]
+            data[near] = 2000 + rng.randint(0, 40)
+            data[0] = data[near] + lead
+            columns.append(column_from_data(rng, data))
+        words += frame_words(columns)
+    return cfg, words
 
 
 def short(rng):

@@ -385,8 +385,22 @@ def test_frames_gap_case_pauses_before_last_columns():
 
 def test_fresh_case_decides_26():
     _, expected = case_states("fresh")
-    assert [word >> 22 & 63 for word in expected] == [26] * 4
-    assert [word & 0x3FF for word in expected] == [0, 1, 0, 1]
+    assert [word >> 22 & 63 for word in expected[:4]] == [26] * 4
+    assert [word & 0x3FF for word in expected] == [0, 1] * 5
+
+
+def test_fresh_case_norm_from_last_group():
+    # a sweep that took the norm of groups 0 to 6 would decide 0 in each of the last three frames
+    cfg, words, expected = model.read_case(CASE_DIR, "fresh")
+    beats = [word[3] for word in words if word[0] == model.BEAT]
+    columns = [model.unpack_column(beats[k:k + 512]) for k in range(0, len(beats), 512)]
+    assert [word >> 22 & 63 for word in expected[4:]] == [56, 56, 60, 60, 63, 63]
+    for frame in range(2, 5):
+        data = [model.data_cost(cost, cfg) for cost in columns[2 * frame:2 * frame + 2]]
+        states = model.free_space(data, cfg)
+        early = min(states[1].m[:56])
+        assert early > states[1].norm
+        assert model.sat16(states[1].m[0] - early + data[1][0]) < min(states[1].s)
 
 
 def test_cases_are_current(tmp_path):
