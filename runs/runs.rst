@@ -416,3 +416,13 @@ One row per run that decided something. WNS and TNS are setup slack in ``func`` 
      - 0 (sign-off)
      - 2,363,064 (sign-off)
      - release-1.7.rst
+   * - r32 the norm at the end of a pass
+     - e4954f1; the faulty RTL on b23bb75
+     - bench: three frames added to the ``fresh`` case whose sweeps decide 56, 60 and 63 by a margin of 100 that a norm over groups 0 to 6 would reverse; an operation ending a cycle early fails 5 of 16 bench items (``frames`` and the four ``resets`` runs) where it passed every one before; unchanged RTL: bench 16 of 16, mutants 29 of 30 and 17 of 20, coverage 98.59% and 97.73%
+     -
+     -
+     -
+     -
+     -
+     -
+     - r32-sweep-norm.rst
