@@ -1,12 +1,12 @@
 knoll-stx integration notes
 ===========================
 
-knoll-stx is delivered as a hard macro in IHP SG13G2: its GDS, a LEF abstract, a Liberty timing model for each of the slow, typical and fast corners, the final netlist, SPEF for each corner and the SDC of each mode. This document gives what the chip must provide and what it may use over the block. Every figure below names the release or run that made it. The views committed in ``views/`` are those of release 1.7 (commit ed54b5c, runs/release-1.7.rst). Sections Release 1.7, Port timing, Timing exceptions and Resets give 1.7's figures; the other sections keep the figures of the releases that they name, since 1.7 keeps the outline, pins, supplies, modes and port budgets of 1.4 to 1.6. The port timing and clock arcs were read from the timing models by ``scripts/view_figures.py``. The releases before 1.4 are described in their records (runs/release-1.0.rst to runs/release-1.3.rst) and in this document at their commits.
+knoll-stx is delivered as a hard macro in IHP SG13G2: its GDS, a LEF abstract, a Liberty timing model for each of the slow, typical and fast corners, the final netlist, SPEF for each corner and the SDC of each mode. This document gives what the chip must provide and what it may use over the block. Every figure below names the release or run that made it. The views committed in ``views/`` are those of release 1.7 (commit ed54b5c, runs/release-1.7.rst). Sections Release 1.7, Outline and pins, Port timing, Timing exceptions and Resets give 1.7's figures; the other sections keep the figures of the releases that they name, since 1.7 keeps the outline, pins, supplies, modes and port budgets of 1.4 to 1.6. The port timing and clock arcs were read from the timing models by ``scripts/view_figures.py``. The releases before 1.4 are described in their records (runs/release-1.0.rst to runs/release-1.3.rst) and in this document at their commits.
 
 Release 1.7
 -----------
 
-Release 1.7 carries a new layout of a changed register port (runs/release-1.7.rst, run r31), and its views are committed in ``views/``. Three things change for the chip.
+Release 1.7 carries a new layout of a changed register port (runs/release-1.7.rst, run r31). Three things change for the chip.
 
 **A register transfer takes two clk cycles longer.** The clk half acknowledges a transfer two clk edges after the edge that loads it, and drops the acknowledge when the synchronous clear of ``rst_n`` acts in between. A transfer whose load edge met the fall of ``rst_n`` is then served again after the reset, and a read returns either the value before the reset or the value after it, never a mix of their bits (interface document, sections Register port and Resets). A transfer takes about five clk cycles and six cfg_clk cycles: the bench measures 225 ns for one read at 120 MHz and 40 MHz, where 1.6 took 200 ns.
 
@@ -25,12 +25,12 @@ On the layout ``make check-reset-race`` gives the margin by which the first stag
 Release 1.5
 -----------
 
-Release 1.5 carries a new layout with spare cells in its base layers (runs/release-1.5.rst), built by one ``make signoff`` from an empty build, and its views are committed in ``views/``. The outline, pins, supplies, modes, SDCs, exceptions and port budgets are those of 1.4. For the chip, the timing models change with the new placement and tree. ``make check-clock-tree`` on the final layout gives the clk registers' insertion at 1.828 to 2.201 ns at slow (1.4: 1.923 to 2.259 ns), 1.162 to 1.401 ns at typical and 0.792 to 0.951 ns at fast, and the memory clock pins' at 1.089 to 1.172 ns at slow (1.4: 1.151 to 1.319 ns). The spares and the metal-only ECO that uses them are described in section Spare cells. Release 1.4's figures below stand for the rest, since 1.5 keeps its RTL, constraints and outline.
+Release 1.5 carries a new layout with spare cells in its base layers (runs/release-1.5.rst), built by one ``make signoff`` from an empty build. The outline, pins, supplies, modes, SDCs, exceptions and port budgets are those of 1.4. For the chip, the timing models change with the new placement and tree. ``make check-clock-tree`` on the final layout gives the clk registers' insertion at 1.828 to 2.201 ns at slow (1.4: 1.923 to 2.259 ns), 1.162 to 1.401 ns at typical and 0.792 to 0.951 ns at fast, and the memory clock pins' at 1.089 to 1.172 ns at slow (1.4: 1.151 to 1.319 ns). The spares and the metal-only ECO that uses them are described in section Spare cells.
 
 Release 1.4
 -----------
 
-Release 1.4 carries a new layout (runs/release-1.4.rst, whose section What ran gives how it was built), and its views are committed in ``views/``. The outline, pins, supplies, modes, exceptions and port budgets are those of 1.3. Three things change for the chip.
+Release 1.4 carries a new layout (runs/release-1.4.rst, whose section What ran gives how it was built). The outline, pins, supplies, modes, exceptions and port budgets are those of 1.3. Three things change for the chip.
 
 **A data-net transition limit.** Both modes' SDCs hold one new line, and so do the written SDCs in ``views/``::
 
@@ -132,8 +132,6 @@ It bounds every data net of the block at 0.75 ns at the slow corner, where 1.3's
 
 The clock pins' insertion delays in the models (``min_clock_tree_path`` to ``max_clock_tree_path``) are, at slow, typical and fast: clk 1.144 to 2.259, 0.742 to 1.460 and 0.513 to 0.999 ns (1.3 at slow: 1.149 to 2.241 ns); cfg_clk 0.498 to 0.522, 0.312 to 0.325 and 0.207 to 0.215 ns (1.3 at slow: 0.546 to 0.641 ns). The largest changes for the chip are the cost ingress's setup, 0.47 ns shorter at slow, the egress's clock to output, 0.18 ns longer at slow, and the register port's input hold, 0.23 ns shorter at slow.
 
-The sections below give release 1.3's figures where they name 1.3 or 1.2; runs/release-1.4.rst gives 1.4's power, clock tree and timing.
-
 Outline and pins
 ----------------
 
@@ -151,7 +149,7 @@ Outline and pins
    * - supply pins
      - ``VDD`` and ``VSS`` on TopMetal1, 55 straps each
 
-The long edges face the two neighbours. The cost ingress sits at the centre of the north edge, toward the matcher, and every other pin at the centre of the south edge, with ``clk`` at the die's centre line (x = 2,094.24 um). The east and west edges carry no pins. The table below is generated by ``scripts/pin_table.py`` from the LEF abstract of release 1.2, and it is the same as those of r13, r14, r16 and r17. The x coordinates are those of the pin centres, from the die's west edge, and a bus's bits lie on consecutive steps between the two ends given.
+The long edges face the two neighbours. The cost ingress sits at the centre of the north edge, toward the matcher, and every other pin at the centre of the south edge, with ``clk`` at the die's centre line (x = 2,094.24 um). The east and west edges carry no pins. The table below is generated by ``scripts/pin_table.py`` from the LEF abstract of release 1.7 in ``views/``, and those of r13, r14, r16, r17 and release 1.2 gave the same table. The x coordinates are those of the pin centres, from the die's west edge, and a bus's bits lie on consecutive steps between the two ends given.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +270,7 @@ The long edges face the two neighbours. The cost ingress sits at the centre of t
      - Metal2
      - 2,182.56 (bit 0) to 2,242.08 (bit 31)
 
-The north pins have their edge at y = 1,046.26 to 1,047.06 um and the south pins at y = 0 to 0.8 um. ``make views`` checks the abstract with ``scripts/pin_table.py --check``: one Metal2 shape of 0.2 x 0.8 um per signal pin, the ``cost_*`` pins on the north edge and all others on the south edge on a 1.92 um step, ``clk`` at the centre, the supply pins on TopMetal1 alone, every reserved Metal5 track open and nothing on TopMetal2. The abstract of release 1.2 passes.
+The north pins have their edge at y = 1,046.26 to 1,047.06 um and the south pins at y = 0 to 0.8 um. ``make views`` checks the abstract with ``scripts/pin_table.py --check``: one Metal2 shape of 0.2 x 0.8 um per signal pin, the ``cost_*`` pins on the north edge and all others on the south edge on a 1.92 um step, ``clk`` at the centre, the supply pins on TopMetal1 alone, every reserved Metal5 track open and nothing on TopMetal2. The abstract of release 1.7 in ``views/`` passes, with 728 of 728 reserved Metal5 tracks open.
 
 Supplies
 --------
@@ -367,7 +365,7 @@ Clocks
    * - both clocks in scan shift
      - 25 MHz (40 ns)
 
-The clock trees' insertion delay from the pin to the registers was measured by ``scripts/check_clock_tree.tcl`` (``make check-clock-tree``) on the layout of release 1.2 (run r21's T7), whose views are committed, with its sign-off run's extracted parasitics, one session per corner and mode. The functional and shift modes gave the same figures. Release 1.1's, from the layout of r17, are beside them.
+The clock trees' insertion delay from the pin to the registers was measured by ``scripts/check_clock_tree.tcl`` (``make check-clock-tree``) on the layout of release 1.2 (run r21's T7), with its sign-off run's extracted parasitics, one session per corner and mode. The functional and shift modes gave the same figures. Release 1.1's, from the layout of r17, are beside them. Section Release 1.7 gives the insertion on release 1.7's layout.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +420,7 @@ The clock trees' insertion delay from the pin to the registers was measured by `
      - 0.027
      - 0.258 to 0.264, 0.007, 0.019
 
-The clk tree's cells are sized to their loads (plan, section Clock tree): ``sg13g2_buf_4`` leaves and levels, ``sg13g2_buf_8`` at the roots of the builder's trees, the taps and the root, ``sg13g2_buf_16`` only at the trunk's nodes and branch nodes, and a delay stage in front of each leaf whose registers come more than 0.25 ns ahead of the latest. The sign-off's clock-pin limit of 150 ps at typical leaves 60 ps of margin (1.1: 82 ps).
+The clk tree's cells are sized to their loads (plan, section Clock tree): ``sg13g2_buf_4`` leaves and levels, ``sg13g2_buf_8`` at the roots of the builder's trees, the taps and the root, ``sg13g2_buf_16`` only at the trunk's nodes and branch nodes, and a delay stage in front of each leaf whose registers come more than 0.25 ns ahead of the latest. On release 1.2 the sign-off's clock-pin limit of 150 ps at typical left 60 ps of margin (1.1: 82 ps).
 
 The registers on port paths lie closer to the mean than the whole tree. In the release run of 1.2 the clk port registers were within 0.192 ns of the mean at slow (1.1: 0.169 ns; the limit with macros is 3% of the period or 0.5 ns). The timing models carry the insertion delay of each clock pin in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the smaller figures from the SRAM clock pins.
 
@@ -700,10 +698,13 @@ Views and how to rebuild them
    * - product rules
      - ``knoll_stx_rules.rst``
      - ``scripts/check_rules.py --report``
+   * - spare list
+     - ``knoll_stx_spares.txt``
+     - ``scripts/spare_list.py``
 
-``make signoff`` makes the views after the closure ECO and its extraction, before the whole sign-off run, and ``make views`` alone makes them again from ``build/flow/results/ihp-sg13g2/knoll_stx/eco/6_final.odb`` and the sign-off run's SPEF under ``build/signoff/knoll_stx/parasitics``. ``VIEWS``, ``VIEW_ODB``, ``VIEW_GDS``, ``VIEW_KIT`` and ``VIEW_PARASITICS`` point it at another build. The abstract, the three timing models and the two SDCs are committed under ``views/`` at the repository's root. Each carries a first comment line saying that ``make views`` generated it with ``flow/views.tcl``, and ``[[rebuilt]]`` in ``signoff/knoll_stx.toml`` has the sign-off compare each with the file just built (Liberty figures within 1%). The check reads ``build/views/``, so the views of a layout are made before the sign-off run that judges them. After a new layout, the six files are copied from ``build/views/`` to ``views/``. The copies committed now are those of release 1.2, and both sign-off runs of its clean rebuild passed ``rebuilt`` (6 of 6).
+``make signoff`` makes the views after the closure ECO and its extraction, before the whole sign-off run, and ``make views`` alone makes them again from ``build/flow/results/ihp-sg13g2/knoll_stx/eco/6_final.odb`` and the sign-off run's SPEF under ``build/signoff/knoll_stx/parasitics``. ``VIEWS``, ``VIEW_ODB``, ``VIEW_GDS``, ``VIEW_KIT`` and ``VIEW_PARASITICS`` point it at another build. The abstract, the three timing models, the two SDCs and the spare list are committed under ``views/`` at the repository's root. Each carries a first comment line naming its generator (``make views`` with ``flow/views.tcl``, or ``scripts/spare_list.py`` for the spare list), and ``[[rebuilt]]`` in ``signoff/knoll_stx.toml`` has the sign-off compare each with the file just built (Liberty figures within 1%). The check reads ``build/views/``, so the views of a layout are made before the sign-off run that judges them. After a new layout, the seven files are copied from ``build/views/`` to ``views/``.
 
-The written SDCs are the constraints as the timer holds them after reading the mode's SDC on the layout, so they need none of the flow's scripts. Read back in OpenROAD on the layout of release 1.2 at the typical corner with the sign-off's extraction, they give the same worst setup and hold slacks as the modes' own SDCs (2.167 and 0.108 ns in func, 3.506 and 0.108 ns in shift), which are also the sign-off's at that corner. Their port delays count from the register whose clock arrival is nearest the mean at the typical corner (the ``-reference_pin`` of each ``set_input_delay`` and ``set_output_delay``). The sign-off picks that register again at each corner, and the choice matters little, since every port register lies within the port skew given in section Clocks of the mean.
+The written SDCs are the constraints as the timer holds them after reading the mode's SDC on the layout, so they need none of the flow's scripts. Read back in OpenROAD on the layout of release 1.2 at the typical corner with the sign-off's extraction, they gave the same worst setup and hold slacks as the modes' own SDCs (2.167 and 0.108 ns in func, 3.506 and 0.108 ns in shift), which were also the sign-off's at that corner. Their port delays count from the register whose clock arrival is nearest the mean at the typical corner (the ``-reference_pin`` of each ``set_input_delay`` and ``set_output_delay``). The sign-off picks that register again at each corner, and the choice matters little, since every port register lies within the port skew given in section Clocks of the mean.
 
 The timing models are written with the functional mode's constraints and an ideal drive at every input, so the chip's own drivers and loads are timed against the model's tables. Each carries the clock tree's insertion delay in its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
@@ -728,6 +729,6 @@ Three rules of the chip are applied to the installed kit, and the scripts that a
      - clock nets above the leaf level on Metal4 and Metal5 only
      - before global routing (``flow/pre_global_route.tcl``), and its ``route_trunks_high`` after it, for every net above the leaf level (``flow/post_global_route.tcl``); with it, ``flow/clock_routes.tcl`` places the tree cells clear of the Metal4 supply straps after the tree is built (``flow/post_cts.tcl``) and routes the nets above the leaf level first, holding them while the other nets are routed (``flow/route_tree_first.tcl``, run by ``make grt``, and ``flow/post_detail_route.tcl``), and after the closure ECO, whose routes do not hold them, ``flow/eco_tree_layers.tcl`` routes again on Metal4 and Metal5 each such net that those routes took lower
 
-``scripts/check_rules.py`` reports the four product rules on a database. ``make views`` writes its report on the final layout as ``build/views/knoll_stx_rules.rst``. On the layout of release 1.2 all four rules pass: the padding is intact on all 12,275 pin-dense cells, no shape lies on any of the 728 reserved Metal5 tracks, none of the 15,133 shapes below Metal4 of the 1,619 clock nets above the leaf level lies beyond a pin's via stack (2,992 did on r14), and nothing lies on TopMetal2.
+``scripts/check_rules.py`` reports the four product rules on a database. ``make views`` writes its report on the final layout as ``build/views/knoll_stx_rules.rst``. On the layout of release 1.2 all four rules passed: the padding was intact on all 12,275 pin-dense cells, no shape lay on any of the 728 reserved Metal5 tracks, none of the 15,133 shapes below Metal4 of the 1,619 clock nets above the leaf level lay beyond a pin's via stack (2,992 did on r14), and nothing lay on TopMetal2.
 
 The report also names the signal nets that have no wire, 18 of 55,992 on the layout of release 1.2 (18 of 56,400 on 1.1). Two are the inputs ``cfg_wdata[15]`` and ``cfg_wdata[14]``, which no register field uses (section Port timing). The other 16 are outputs of the backpointer SRAM, bits 6 and 7 of each of its eight 8-bit fields (``u_traceback.sram_rdata[7:6]`` to ``[63:62]``). A backpointer is a 6-bit disparity, so the traceback never reads those bits, and the DP writes them as zero.
